@@ -111,3 +111,9 @@ max = 1.05
 [[goal]]
 figure = "bench_agc_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 3246.00 x 1623.00 um, 2:1 at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5268257
+max = 5268259
