@@ -78,7 +78,8 @@
       "+test=reset_min +seed=7",
       "+test=rf_timing",
       "+test=derotation",
-      "+test=bcch"
+      "+test=bcch",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/specification.rst",

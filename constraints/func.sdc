@@ -74,8 +74,10 @@ set_input_delay -clock core_clk -max 6.7 [get_ports core_rst_n]
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# hresetn enters core_clk only through the scheduler's synchronizer. Capture it at the end of the hclk cycle in
-# which the AHB master drives it, because the core edge in mid-cycle comes before its 13.3 ns budget.
+# hresetn reaches core_clk only at the first stage of the scheduler's two-flop synchronizer (u_sched.u_host_sync),
+# whose only load is the second stage. Capture it at the core edge that ends the hclk cycle in which it is released,
+# because the core edge in mid-cycle comes before its 13.3 ns budget, and a stage that misses or resolves late there
+# takes the value one edge later. The testbench fails any release outside 1.0 to 13.3 ns after an hclk edge.
 set_multicycle_path -setup 2 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 set_multicycle_path -hold 1 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 

@@ -11,6 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gsm_tables as tables  # noqa: E402
 import ncm_decoder  # noqa: E402
+import ncm_mlse  # noqa: E402
+import ncm_sync  # noqa: E402
 import ncm_system as system  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -26,7 +28,10 @@ NO_SCH = 42
 DEROTATION = 48
 BCCH = 49
 BCCH_NOISY = 50
-RAW_SCENES = {DEROTATION: 0, BCCH: 1, BCCH_NOISY: 2}
+THRESHOLD = 51
+CARRY = 52
+BCCH_EDGE = 53
+RAW_SCENES = {DEROTATION: 0, BCCH: 1, BCCH_NOISY: 2, CARRY: 3, BCCH_EDGE: 4}
 
 # Carrier levels of the stream profiles 1 to 41, in dB above the RXLEV floor
 LEVELS = [12, 20, 27, 33, 38, 41, 44, 47, 50, 52, 54, 56, 58, 60, 30, 25,
@@ -147,6 +152,55 @@ def bcch_scene(rng, carrier, data, taps=(600.0, 250.0 * complex(math.cos(1.1), m
     return segment
 
 
+def threshold_bits(rng, carrier):
+    """SCH with 12 of its 64 training bits inverted, so that the best lag sits exactly on the 5/8 threshold."""
+    bits = system.frame_bits(rng, FCCH_AT, THRESHOLD, 0x0ACE5)
+    sch_at = FCCH_AT + tables.FRAME_SYMBOLS + tables.SCH_TS_START
+    for m in (17, 19, 21, 24, 28, 39, 47, 51, 53, 57, 61, 62):
+        bits[sch_at + m] ^= 1
+
+    # Check the boundary on the derotated capture: 8 times the magnitude equals 5 times the level
+    segment = [system.stream_sample(carrier, bit, k) for k, bit in enumerate(bits)]
+    data = system.derotated(system.capture_samples(segment, 0))
+    corr_i, corr_q = ncm_sync.sch_correlation(data)
+    lag = sch_at - system.SETTLE
+    magnitude = abs(int(corr_i[lag])) + abs(int(corr_q[lag]))
+    if 8 * magnitude != 5 * int(ncm_sync.window_level(data)[lag]):
+        raise SystemExit("threshold scene is not on the SCH threshold")
+    return bits, segment
+
+
+def carry_scene(rng, carrier, noise):
+    """SCH through one clean tap of (1025, -1025), with noise on every symbol outside the FCCH and the training."""
+    segment = lead_in(rng, carrier)
+    bits = system.frame_bits(rng, None, 0, 0)
+    fcch_at = system.SETTLE + 400
+    bits[fcch_at:fcch_at + 148] = [0] * 148
+    coded = ncm_decoder.encode_sch(0x2A, 0x1D00F)
+    sch_at = fcch_at + tables.FRAME_SYMBOLS
+    bits[sch_at:sch_at + 148] = [0, 0, 0] + coded[:39] + list(tables.SCH_TS) + coded[39:] + [0, 0, 0]
+    training = range(sch_at + tables.SCH_TS_START, sch_at + tables.SCH_TS_START + 64)
+    tone = 2 * math.pi * 700.0 / 270833.0
+    for k in range(system.LEAD, system.SEGMENT):
+        value = complex(carrier[0], carrier[1]) * (1 - 2 * bits[k])
+        if fcch_at <= k < fcch_at + 148:
+            value = 900.0 * complex(math.cos(tone * k), math.sin(tone * k))
+        elif k not in training:
+            value += noise * complex(rng.standard_normal(), rng.standard_normal())
+        value *= 1j ** (k % 4)
+        segment.append((system.clip12(round(value.real)), system.clip12(round(value.imag))))
+
+    # Check that a scaled Q sum lies in the 128 counts above -2^16
+    # There the scaling adder's low byte carries past an all-ones middle byte.
+    data = system.derotated(system.capture_samples(segment, 0))
+    burst = data[sch_at - system.SETTLE:sch_at - system.SETTLE + tables.BURST_SYMBOLS]
+    _, corr_q = ncm_mlse.correlate(burst, True, 0)
+    sums = [ncm_mlse.pattern_sum(corr_q, pattern, True) for pattern in range(16)]
+    if not any(-65536 <= value < -65408 for value in sums):
+        raise SystemExit("carry scene does not reach the scaling carry")
+    return segment
+
+
 def bcch_rows(profile, segment, data, decodes):
     """Expected type-3 words at every capture start; decodes says whether the exact start passes the Fire check."""
     rows = []
@@ -228,6 +282,52 @@ def main():
     scenes[BCCH_NOISY] = segment
     fill_radio(BCCH_NOISY, [carrier] * GAINS)
     expect_bcch += bcch_rows(BCCH_NOISY, segment, data, False)
+
+    # Put an SCH exactly on the detection threshold, so that it is not found
+    # Its samples of 1025 reach bit 9 of the Q correlator's carry rows, where a lost carry lifts the lag over it.
+    carrier = (1025, -1025)
+    bits, segment = threshold_bits(np.random.default_rng(43), carrier)
+    results = []
+    for shift in system.SHIFTS:
+        result = system.reconfirm(system.capture_samples(segment, shift))
+        if not result["fcch"] or result["sch"]:
+            raise SystemExit(f"profile {THRESHOLD}: capture shift {shift} does not find the FCCH alone")
+        results.append(result_word(result))
+    profile_rows[THRESHOLD] = 1 << 18 | THRESHOLD << 12 | 63
+    fill_radio(THRESHOLD, [carrier] * GAINS)
+    for word in range(system.SEGMENT // 32):
+        stream_rows[THRESHOLD * system.SEGMENT // 32 + word] = sum(bits[32 * word + b] << b for b in range(32))
+    for index, word in enumerate(results):
+        expect_rows[THRESHOLD * 4 + index] = word
+    print(f"profile {THRESHOLD}: SCH on the threshold, not found")
+
+    # Build an SCH whose estimate reaches the carry of the 64/56 scaling, and whose noisy data then decodes only
+    # with the exact estimate
+    segment = carry_scene(np.random.default_rng(1002), carrier, 700.0)
+    results = raw_results(CARRY, segment)
+    scenes[CARRY] = segment
+    fill_radio(CARRY, [carrier] * GAINS)
+    for index, word in enumerate(results):
+        expect_rows[CARRY * 4 + index] = word
+    print(f"profile {CARRY}: scaling carry scene, sch_pos {(results[1] >> 16) & 0x7FF}")
+
+    # Build a noisy BCCH block behind four taps in which the first sample of each burst changes the decoded bits
+    # The bench captures it right after the carry scene, so a first sample left unwritten reads the carry scene.
+    edge_rng = np.random.default_rng(5014)
+    data = [int(bit) for bit in edge_rng.integers(0, 2, ncm_decoder.BCCH_DATA_BITS)]
+    taps = (700.0, 500.0 * complex(math.cos(1.1), math.sin(1.1)), 400.0 * complex(math.cos(2.0), math.sin(2.0)),
+            300.0 * complex(math.cos(-0.7), math.sin(-0.7)))
+    segment = bcch_scene(edge_rng, system.amplitude(36, system.GAIN_INIT, 1.9), data, taps, 600.0)
+    for shift in (-1, 0):
+        bursts = system.bcch_capture(segment, BCCH_OFFSET, shift)
+        exact = system.bcch_decode(bursts, BCCH_TSC)
+        for previous in (-1, 0):
+            stale = system.capture_samples(scenes[CARRY], previous)
+            if system.bcch_decode([[stale[512 * k]] + burst[1:] for k, burst in enumerate(bursts)], BCCH_TSC) == exact:
+                raise SystemExit("BCCH edge scene does not depend on the first sample of its bursts")
+    scenes[BCCH_EDGE] = segment
+    fill_radio(BCCH_EDGE, [system.amplitude(36, system.GAIN_INIT, 1.9)] * GAINS)
+    expect_bcch += bcch_rows(BCCH_EDGE, segment, data, False)
 
     for profile, scene in RAW_SCENES.items():
         profile_rows[profile] = 2 << 18 | scene << 12 | 63

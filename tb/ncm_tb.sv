@@ -9,6 +9,7 @@ module ncm_tb;
   localparam int WINDOWS = 2;
   localparam int GAIN_INIT = 32;
   localparam logic [31:0] MEAS_SETTINGS = 32'h0020_0404;
+  localparam logic [31:0] MEAS_FOUR_WINDOWS = 32'h0020_0C04;
   localparam int SEGMENT = 4096;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_FLOOR = 9;
@@ -19,6 +20,9 @@ module ncm_tb;
   localparam int DEROTATION = 48;
   localparam int BCCH = 49;
   localparam int BCCH_NOISY = 50;
+  localparam int THRESHOLD = 51;
+  localparam int CARRY = 52;
+  localparam int BCCH_EDGE = 53;
   localparam int BCCH_TSC = 5;
   localparam int BCCH_OFFSET = 100;
 
@@ -129,9 +133,9 @@ module ncm_tb;
   logic [19:0] profile_table [64];
   logic [35:0] radio_table [4096];
   logic [31:0] stream_table [8192];
-  logic [23:0] raw_table [12288];
+  logic [23:0] raw_table [20480];
   logic [54:0] sch_table [256];
-  logic [31:0] bcch_table [48];
+  logic [31:0] bcch_table [72];
   logic [19:0] rank_vectors [2560];
 
   // Run settings
@@ -142,6 +146,7 @@ module ncm_tb;
   real   rf_phase;
   real   rf_delay;
   real   rf_stretch;
+  real   release_delay;
   int    rf_spacing;
   int    errors;
   longint cycle;
@@ -155,12 +160,14 @@ module ncm_tb;
     rf_delay = 2.0;
     rf_stretch = 0.0;
     rf_spacing = 4;
+    release_delay = AHB_DELAY;
     errors = 0;
     cycle = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("rf_phase_ns=%f", rf_phase));
+    void'($value$plusargs("hresetn_release_ns=%f", release_delay));
   end
 
   // Report a failed check
@@ -367,9 +374,27 @@ module ncm_tb;
   endtask
 
   // Idle bus answers OKAY with no wait
+  // The slave's state is undefined until hresetn has been asserted once, which a gate-level run with random initial values shows.
+  logic ahb_reset_seen = 1'b0;
+  always @(negedge hresetn) ahb_reset_seen <= 1'b1;
+
   always @(negedge hclk) begin
-    if (hresetn && !ahb_in_data && (!hreadyout || hresp)) begin
+    if (ahb_reset_seen && hresetn && !ahb_in_data && (!hreadyout || hresp)) begin
       fail("slave not ready or ERROR on an idle bus");
+    end
+  end
+
+  // Release of hresetn inside the AHB input window
+  // The constraints capture hresetn in core_clk at the end of the hclk cycle that releases it, which holds only
+  // while it rises 1.0 to 13.3 ns after an hclk edge. It may fall at any time, since it asserts asynchronously.
+  // A run with +hresetn_release_ns=15 must fail here.
+  real hclk_edge_ns = 0.0;
+
+  always @(posedge hclk) hclk_edge_ns = $realtime;
+
+  always @(posedge hresetn) begin
+    if (ahb_reset_seen && ($realtime - hclk_edge_ns < 1.0 || $realtime - hclk_edge_ns > 13.3)) begin
+      fail($sformatf("hresetn rose %.2f ns after hclk, outside its input window of 1.0 to 13.3 ns", $realtime - hclk_edge_ns));
     end
   end
 
@@ -1137,7 +1162,7 @@ module ncm_tb;
     hresetn = 1'b0;
     #200;
     @(posedge hclk);
-    #(AHB_DELAY);
+    #(release_delay);
     hresetn = 1'b1;
     #100;
     core_rst_n = 1'b1;
@@ -1663,7 +1688,7 @@ module ncm_tb;
 
       // R3: write in the first cycle after hresetn rises, on an hclk edge
       @(posedge hclk);
-      #(AHB_DELAY);
+      #(release_delay);
       hresetn = 1'b1;
       ahb_transfer(1'b1, BA_ENTRY, 32'(arfcn_of(24)), 3'b010, 1'b1, data, resp);
       if (resp) begin
@@ -1756,7 +1781,7 @@ module ncm_tb;
           end
           begin
             repeat (4) @(posedge hclk);
-            #(AHB_DELAY);
+            #(release_delay);
             hresetn = 1'b1;
           end
         join
@@ -1859,6 +1884,36 @@ module ncm_tb;
     if (dwells_aborted == 0) begin
       fail("no dwell was cut ahead of the BCCH capture");
     end
+  endtask
+
+  // Four windows per dwell, an SCH on its threshold, an SCH estimate at its scaling carry, and a BCCH block that
+  // needs the first sample of every burst
+  task automatic test_boundaries();
+    configure();
+    ahb_write(MEAS_CFG, MEAS_FOUR_WINDOWS);
+    ahb_write(BA_ENTRY, 32'(arfcn_of(THRESHOLD)));
+    ahb_write(BA_COUNT, 32'd1);
+    ahb_write(CTRL, 32'h3);
+    $display("progress: four windows per dwell, SCH with 8 x magnitude equal to 5 x level");
+    wait_until("the reconfirmation on the threshold", 1.0e6, reconf_results, 1);
+
+    // Follow with the scaling carry, which leaves its samples in every capture bank
+    $display("progress: SCH estimate at the scaling carry");
+    ahb_write(BA_ENTRY, 32'(arfcn_of(CARRY)));
+    wait_until("the reconfirmation at the scaling carry", 1.0e6, reconf_results, 2);
+    ahb_write(CTRL, 32'h1);
+    check_sch_result();
+
+    // Capture a BCCH block whose decoded bits change if the first sample of a burst is not written
+    $display("progress: BCCH block that needs the first sample of every burst");
+    ahb_write(BA_ENTRY + 12'h4, 32'(arfcn_of(BCCH_EDGE)));
+    ahb_write(BA_COUNT, 32'd2);
+    bcch_entry = 1;
+    bcch_rows = 48;
+    bcch_pending = 1'b1;
+    ahb_write(BCCH_CMD, {11'd0, 13'(BCCH_OFFSET), 3'(BCCH_TSC), 5'd1});
+    wait_until("the BCCH result", 1.5e6, bcch_results, 1);
+    $display("progress: %0d dwells of four windows completed", dwells_completed);
   endtask
 
   // BCCH command with l1_ready held low while the result waits
@@ -1969,6 +2024,9 @@ module ncm_tb;
     profile_of_arfcn[arfcn_of(DEROTATION)] = DEROTATION;
     profile_of_arfcn[arfcn_of(BCCH)] = BCCH;
     profile_of_arfcn[arfcn_of(BCCH_NOISY)] = BCCH_NOISY;
+    profile_of_arfcn[arfcn_of(THRESHOLD)] = THRESHOLD;
+    profile_of_arfcn[arfcn_of(CARRY)] = CARRY;
+    profile_of_arfcn[arfcn_of(BCCH_EDGE)] = BCCH_EDGE;
     for (int k = 0; k < 512; k++) begin
       stamp[k] = 0;
     end
@@ -2052,6 +2110,7 @@ module ncm_tb;
       "rf_timing":  test_rf_timing();   // R1
       "derotation": test_derotation();  // R6
       "bcch":       test_bcch();
+      "boundaries": test_boundaries();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(50);

@@ -4,6 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Keep Python bytecode out of the tree
+export PYTHONDONTWRITEBYTECODE=1
+
 plusargs=()
 case "${1:-}" in
   "") ;;
