@@ -39,8 +39,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Damage a copy in memory to see the check fail
-if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "rotate"} {
+# Damage a copy in memory to see the check fail (DAMAGE=rotate, read_register or both)
+set damage [expr {[info exists ::env(DAMAGE)] ? $::env(DAMAGE) : ""}]
+foreach kind $damage {
+  if {$kind ni {rotate read_register}} {
+    puts "unknown DAMAGE $kind, expected rotate or read_register"
+    exit 1
+  }
+}
+if {"rotate" in $damage} {
   puts "damaging the design in memory: u_cap0 turned to MX"
   $sram(u_cap0) setPlacementStatus PLACED
   $sram(u_cap0) setOrient MX
@@ -142,6 +149,96 @@ foreach inst [$block getInsts] {
   }
 }
 result halo_cells [expr {$intruders == 0}] "$intruders cells inside a halo"
+
+# Trace each loaded dout0 pin to the flip-flops that register it, through any buffers
+set read_registers {}
+set unregistered {}
+foreach leaf [concat $north $south] {
+  if {![info exists sram($leaf)]} continue
+  foreach iterm [$sram($leaf) getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set frontier [list [list [$iterm getNet] 0]]
+    while {[llength $frontier]} {
+      lassign [lindex $frontier 0] net buffers
+      set frontier [lrange $frontier 1 end]
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?e?df} $master] && [[$sink getMTerm] getName] eq "D"} {
+          lappend read_registers [list $leaf $iterm $inst $buffers]
+        } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master] && $buffers < 10} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend frontier [list [$output getNet] [expr {$buffers + 1}]]
+            }
+          }
+        } else {
+          dict lappend unregistered $leaf "[[$iterm getMTerm] getName] reaches [$inst getName] ($master)"
+        }
+      }
+    }
+  }
+}
+
+# Measure from the flip-flop's centre to the centre of its dout0 pin
+proc read_distance {pin flop} {
+  set pin_box [$pin getBBox]
+  set flop_box [$flop getBBox]
+  set dx [expr {([$flop_box xMin] + [$flop_box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0}]
+  set dy [expr {([$flop_box yMin] + [$flop_box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0}]
+  return [expr {(abs($dx) + abs($dy)) / $::dbu}]
+}
+
+# Move the nearest read-data register 300 um further from its macro
+if {"read_register" in $damage && [llength $read_registers]} {
+  set nearest [lindex [lsort -real -index end [lmap entry $read_registers {
+    lappend entry [read_distance [lindex $entry 1] [lindex $entry 2]]
+  }]] 0]
+  lassign $nearest leaf pin flop buffers before
+  set shift [expr {round(300.0 * $dbu)}]
+  lassign [$flop getLocation] x y
+  if {$y + [[$flop getBBox] getDY] / 2 > ([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2} {
+    $flop setLocation $x [expr {$y + $shift}]
+  } else {
+    $flop setLocation $x [expr {$y - $shift}]
+  }
+  puts [format "damaging the design in memory: %s moved 300 um from %s/%s, now %.1f um away (was %.1f)" \
+    [string map {\\ {}} [$flop getName]] $leaf [[$pin getMTerm] getName] [read_distance $pin $flop] $before]
+}
+
+# Keep every SRAM read-data register within 100 um of its dout0 pin and behind at most one buffer
+set read_limit 100.0
+foreach leaf [concat $north $south] {
+  if {![info exists sram($leaf)]} continue
+  set count 0
+  set worst -1.0
+  set most_buffers 0
+  foreach entry $read_registers {
+    lassign $entry owner pin flop buffers
+    if {$owner ne $leaf} continue
+    incr count
+    set distance [read_distance $pin $flop]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_pin [[$pin getMTerm] getName]
+      set worst_flop [string map {\\ {}} [$flop getName]]
+    }
+    set most_buffers [expr {max($most_buffers, $buffers)}]
+  }
+  set stray [expr {[dict exists $unregistered $leaf] ? [dict get $unregistered $leaf] : {}}]
+  if {!$count} {
+    result read_register_$leaf 0 "no flip-flop found behind dout0"
+    continue
+  }
+  set ok [expr {$worst <= $read_limit && $most_buffers <= 1 && ![llength $stray]}]
+  set detail [format "%d registers, worst %.1f um (limit %.0f) from %s to %s, up to %d buffers (limit 1)" \
+    $count $worst $read_limit $worst_pin $worst_flop $most_buffers]
+  if {[llength $stray]} {
+    append detail ", [llength $stray] loads not registered: [lindex $stray 0]"
+  }
+  result read_register_$leaf $ok $detail
+}
 
 # Pin sides and layers
 set band_low [$core yMin]

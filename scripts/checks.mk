@@ -10,8 +10,9 @@ CHECKS_ROAD    = openroad -no_init -no_splash -exit -threads 2
 CLOCK_ODB     ?= $(FLOW_DIR)/6_final.odb
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES   ?= func shift
-# A SPEF path with CORNER in place of the corner name, or empty to estimate from placement
-CLOCK_SPEF    ?=
+# Extracted parasitics of the final database, with CORNER in place of the corner name. A missing SPEF fails the
+# report, and only an explicit empty CLOCK_SPEF falls back to placement estimates, which the report then flags.
+CLOCK_SPEF    ?= $(FLOW_DIR)/6_final.CORNER.spef
 
 # Hold buffers in the routed database, against the hold repair that the flow logs report
 HOLD_ODB      ?= $(FLOW_DIR)/6_final.odb
