@@ -10,9 +10,9 @@ OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_VARS = DESIGN RTL_FILES SCH_TAPS SYNTH_DELAY_PS DONT_USE SYNTH_DONT_USE UTILIZATION ASPECT CORE_MARGIN SITE \
             MACRO_CHANNEL MACRO_HALO MACROS_NORTH MACROS_SOUTH PIN_LAYER_H PIN_LAYER_V TAP_CELL TAP_DISTANCE \
             RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH PLACE_DENSITY MIN_ROUTE_LAYER \
-            MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_LANE TRUNK_SPACING \
-            CTS_ROOT_BUFFER CTS_BUFFERS HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET BRANCH_DELAY_CELL BRANCH_FINE_CELL BRANCH_TOLERANCE SETUP_REPAIR_PASSES HOLD_MARGIN HOLD_BUFFER_PERCENT \
-            ROUTE_ADJUSTMENT DIODE_CELL FILL_CELLS
+            MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_SPACING \
+            CTS_GATE_CELL CTS_GATE_SPLIT CTS_GROUP_RADIUS CTS_FREE_GROUP CTS_SKEW_GOAL CTS_TRIM_BUFFERS CTS_ROOT_BUFFER CTS_BUFFERS HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET SETUP_REPAIR_PASSES HOLD_MARGIN HOLD_BUFFER_PERCENT \
+            ROUTE_ADJUSTMENT DIODE_CELL FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN HCLK_TUNE_CELLS
 export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR SRAM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL \
        LIB_FAST LAYER_RC RC_RULES_SLOW RC_RULES_TYPICAL RC_RULES_FAST \
        $(FLOW_VARS)
@@ -21,10 +21,10 @@ export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR S
 CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069|unconnected
 
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
-        cts global_route detail_route final gds image views check-floorplan signoff-ci signoff-early ci clean
+        cts global_route detail_route eco final gds image check-floorplan signoff-ci signoff-early ci clean
 
 all: flow
-flow: gds image views
+flow: gds image handoff
 
 $(FLOW_DIR):
 	@mkdir -p $@
@@ -110,8 +110,14 @@ detail_route: global_route
 	  -- $(OPENROAD) flow/detail_route.tcl
 	@grep -E 'Number of violations|antenna violations' $(FLOW_DIR)/5_2_route.log | tail -2 | sed 's/^/[detail_route] /'
 
-final: detail_route
-	@$(STAGE) final $(FLOW_DIR)/6_final.odb flow/load.tcl flow/final.tcl $(FLOW_DIR)/5_2_route.odb \
+# Post-route repair of slew, capacitance, timing and antennas on extracted parasitics, with incremental routing
+eco: detail_route
+	@$(STAGE) eco $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/eco.tcl $(FLOW_DIR)/5_2_route.odb $(FUNC_SDC) \
+	  -- $(OPENROAD) flow/eco.tcl
+	@grep -E '^\[eco\]' $(FLOW_DIR)/5_3_eco.log
+
+final: eco
+	@$(STAGE) final $(FLOW_DIR)/6_final.odb flow/load.tcl flow/final.tcl $(FLOW_DIR)/5_3_eco.odb \
 	  -- $(OPENROAD) flow/final.tcl
 
 # Stream the GDS from the kit's cell layouts and the SRAM layouts, with fill mapped to each metal's fill layer
@@ -128,18 +134,6 @@ image: gds
 	@$(STAGE) image $(FLOW_DIR)/6_final.png flow/layout_image.py $(FLOW_DIR)/6_final.gds \
 	  -- klayout -zz -rd gds_file=$(FLOW_DIR)/6_final.gds -rd layer_file=$(KLAYOUT_LAYERS) -rd width=1200 \
 	  -rd png_file=$(FLOW_DIR)/6_final.png -r flow/layout_image.py
-
-# Hand-off views: Liberty and SPEF per corner, each in a session of its own, then the abstract and both modes' SDC
-views: final
-	@mkdir -p $(FLOW_DIR)/views
-	@for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(STAGE) views_$$corner $(FLOW_DIR)/views/ncm_$$corner.lib flow/load.tcl flow/views.tcl \
-	    $(FLOW_DIR)/6_final.odb $(FUNC_SDC) -- $(OPENROAD) flow/views.tcl || exit 1; \
-	done
-	@for mode in func shift; do \
-	  HANDOFF_MODE=$$mode $(STAGE) handoff_$$mode $(FLOW_DIR)/views/ncm_$$mode.sdc flow/load.tcl flow/handoff.tcl \
-	    $(FLOW_DIR)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) -- $(OPENROAD) flow/handoff.tcl || exit 1; \
-	done
 
 # Checks
 # DAMAGE=rotate turns one macro in memory, and the check must then fail
@@ -167,6 +161,9 @@ models: | $(FLOW_DIR)
 
 # Own sign-off checks
 include scripts/checks.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Full sign-off: every result from the committed files, then signoff and the own checks
 .PHONY: signoff
