@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work started,
 and each finding below was shown with a concrete failing case. The plan was
 changed where a fix is given, and the rules that came out of it are stated in
 the specification. Findings R10 to R14 come from a second review of the
-changed plan. A testbench run is named by its ``+test`` argument, and a
-sign-off check by its name in ``signoff run``.
+changed plan. Findings R15 to R19 come from a review of the redesigned clock
+trees (the section "Clock trees" of the specification) made with the
+requirements and the specification alone. A testbench run is named by its
+``+test`` argument, and a sign-off check by its name in ``signoff run``.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,61 @@ sign-off check by its name in ``signoff run``.
        bits of the ``u_eqs`` word, and the traceback supplies the sign.
      - ``workload`` (SCH result equal to the model), ``bcch`` (type-3
        message with the Fire check passing, equal to the model)
+   * - R15
+     - A clkbuf_16 branch buffer at a central hub that drives 1 mm of met3 to a
+       clock gate gives 0.22 ns of slew at the gate's clock pin at tt, over the
+       150 ps limit. Weakening the branch buffer of an early branch to
+       clkbuf_2 or clkbuf_1 on such a run gives 1.7 to 3.7 ns at ss, over the
+       1.5 ns transition limit and the cell's capacitance limit.
+     - High
+     - The hub gave way to a spine along the band, so that a branch run
+       crosses at most about 400 um of the band. An early branch is delayed
+       by clkbuf_2 stages that each drive the next cell beside it, never by a
+       weaker driver on a long run.
+     - Run 09 (clock stage), sign-off ``clocks`` and ``electrical``
+   * - R16
+     - With the real spread of the branches (from about 270 um to 2,830 um
+       in x once the capture read registers stand at their SRAMs), a hub at
+       the centre of the span is up to 1.6 mm from a gate, and the plan's
+       stages reach 3.9 to 4.0 ns at ss, against the 3.6 ns budget and the
+       4.0 ns limit.
+     - High
+     - The spine taps each branch off the trunk segment that passes it. Gates
+       are cloned into groups of fewer registers, so that the subtree below a
+       gate needs fewer levels.
+     - Run 09 (clock stage), own clock report on extracted parasitics
+   * - R17
+     - hclk is matched to core_clk by clkdlybuf4s50 cells tuned on placement
+       estimates at ss alone. The cells' steps are about 0.9 ns, their delay
+       scales from ss to ff unlike the core_clk path, and on extracted
+       parasitics of the first layout the offset was 0.54 ns.
+     - High
+     - The post-route repair retunes the hclk root on extracted parasitics,
+       adding a delay cell while hclk is early and stepping the last one
+       through faster cells (down to clkbuf_4) while it is late. The own
+       clock report checks the offset at ss, tt and ff in both modes. The
+       offset is taken between the mean arrivals of the crossing registers,
+       so a crossing register in an early core_clk branch still sees up to
+       that branch's skew.
+     - Own clock report (offset at every corner and mode)
+   * - R18
+     - In shift mode at ff, a scan hop from an early branch into the latest
+       one has a hold slack of -0.09 to -0.15 ns with no buffer, and chains
+       stitched by place hop between branches often.
+     - Medium
+     - Hold is repaired with ``scan_en`` free after the tree, after global
+       routing and after detailed routing, so shift paths get hold buffers.
+       The chains are not restitched by branch, and no lockup latch is used,
+       because every chain stays within one clock tree.
+     - Sign-off ``slack`` (hold, shift, ff), own hold-share check
+   * - R19
+     - An SRAM clock pin hung on the nearest leaf of core_clk could land on
+       another unit's gated branch, so that a capture write runs while that
+       gate is closed.
+     - High
+     - An SRAM behind a gate is hung only on a leaf of that gate or of one of
+       its copies, which share its enable, and an ungated SRAM only on an
+       ungated leaf. The clock stage finds the leaf by tracing from the
+       macro's own clock net.
+     - Gate-level runs of the bench on the final netlist (sign-off
+       ``gatesim``)

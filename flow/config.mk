@@ -75,20 +75,28 @@ MAX_ROUTE_LAYER = met4
 # Clock trees
 MIN_CLOCK_LAYER     = met3
 TRUNK_BUFFER        = sky130_fd_sc_hd__clkbuf_16
-# Lane of the core_clk trunk, inside the west core edge, and the distance between its buffers
-TRUNK_LANE          = 40
-TRUNK_SPACING       = 1000
+TRUNK_SPACING       = 2000
+# Clock gates take the strongest drive and are cloned above this many registers or this radius in um, and the free
+# core_clk registers are split into groups of about this many
+CTS_GATE_CELL       = sky130_fd_sc_hd__sdlclkp_4
+CTS_FREE_GROUP      = 150
+CTS_GATE_SPLIT      = 300
+CTS_GROUP_RADIUS    = 400
+# Branch runs longer than this in um get a repeater, and early branches get stages of the trim buffer until they
+# are within the skew goal of the latest register
+CTS_BRANCH_SPACING  = 500
+CTS_SKEW_GOAL       = 0.45
+CTS_TRIM_BUFFER     = sky130_fd_sc_hd__clkbuf_2
 CTS_ROOT_BUFFER     = sky130_fd_sc_hd__clkbuf_16
-CTS_BUFFERS         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+CTS_BUFFERS         = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Leaf clusters of the tree builder, in registers and um
+CTS_CLUSTER_SIZE    = 20
+CTS_CLUSTER_DIAMETER = 60
 # hclk is delayed by coarse cells down to an offset of 0.6 ns from core_clk at the crossing, then by fine ones to 0.1 ns
 HCLK_DELAY_CELL     = sky130_fd_sc_hd__clkdlybuf4s50_2
 HCLK_FINE_CELL      = sky130_fd_sc_hd__clkbuf_2
 HCLK_COARSE_OFFSET  = 0.6
 HCLK_OFFSET         = 0.1
-# Branches of core_clk are delayed to within this many ns of the latest branch's mean arrival
-BRANCH_DELAY_CELL   = sky130_fd_sc_hd__clkdlybuf4s50_2
-BRANCH_FINE_CELL    = sky130_fd_sc_hd__clkbuf_2
-BRANCH_TOLERANCE    = 0.2
 SETUP_REPAIR_PASSES = 20
 HOLD_MARGIN         = 0.15
 HOLD_BUFFER_PERCENT = 8
@@ -97,4 +105,13 @@ HOLD_BUFFER_PERCENT = 8
 # Share of each layer, met1 to met4, held back from global routing so that detailed routing converges quickly
 ROUTE_ADJUSTMENT = 0.45 0.35 0.1 0.1
 DIODE_CELL       = sky130_fd_sc_hd__diode_2
+
+# Post-route ECO
+# Margins cover the detours that incremental routing gives the new nets
+ECO_SLEW_MARGIN  = 10
+ECO_CAP_MARGIN   = 10
+ECO_HOLD_MARGIN  = 0.05
+# Masters tried for the last hclk delay cell, from the longest delay to the shortest
+HCLK_TUNE_CELLS  = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+                   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 FILL_CELLS       = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

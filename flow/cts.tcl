@@ -7,19 +7,52 @@ source $::env(LAYER_RC)
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTE_LAYER)
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-
-# Give the centre of a box
-proc centre_x {box} {
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-proc centre_y {box} {
-  return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+set database [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+set core_area [$block getCoreArea]
+set clock_buffer [$database findMaster $::env(TRUNK_BUFFER)]
 
-# Find the nets of a clock below a starting net, through buffers and, unless told otherwise, through clock gates
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Add a clock buffer at a point, driven from a net, and return its output net
+proc add_buffer {name input x y {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_buffer
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  set x [expr {min(max($x, [$::core_area xMin]), [$::core_area xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$::core_area yMin]), [$::core_area yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Move every sink of a net to the output of a new buffer at its port pin
+proc buffer_port {port} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  set sinks [$net getITerms]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+  set output [add_buffer ${port}_pin $net $x $y]
+  foreach iterm $sinks {
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Find the nets of a clock below a starting net, through buffers and clock gates
 proc clock_nets {start {cells {sdlclkp|dlclkp|clkbuf|buf|clkinv|inv}}} {
   set found {}
   set queue [list $start]
@@ -28,9 +61,7 @@ proc clock_nets {start {cells {sdlclkp|dlclkp|clkbuf|buf|clkinv|inv}}} {
     set queue [lrange $queue 1 end]
     lappend found $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![regexp "__($cells)_" [$master getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp "__($cells)_" [[[$iterm getInst] getMaster] getName]]} continue
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -43,129 +74,303 @@ proc clock_nets {start {cells {sdlclkp|dlclkp|clkbuf|buf|clkinv|inv}}} {
 
 # Take the SRAM clock pins off their nets, to hang them on the register tree once it is built
 set macro_clocks {}
+set macro_domains {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk0]
   dict set macro_clocks $inst [[$iterm getNet] getName]
+  foreach port {core_clk hclk rf_clk} {
+    if {[lsearch -exact [clock_nets [[$block findBTerm $port] getNet]] [$iterm getNet]] >= 0} {
+      dict set macro_domains $inst $port
+    }
+  }
   $iterm disconnect
 }
 
-# Run the core_clk trunk from the southwest pin up the west side and along the middle of the band to the die centre
-set trunk_master [$db findMaster $::env(TRUNK_BUFFER)]
-set port_net [[$block findBTerm core_clk] getNet]
-set sinks [$port_net getITerms]
-foreach iterm $sinks {
-  $iterm disconnect
+# Buffer each clock at its pin, so that the port drives no long wire
+set port_nets {}
+foreach port {core_clk hclk rf_clk} {
+  dict set port_nets $port [[$block findBTerm $port] getNet]
+  dict set pin_nets $port [buffer_port $port]
 }
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set band_low [$die yMin]
-set band_high [$die yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[$inst getOrient] eq "MX"} {
-    set band_low [expr {max($band_low, [[$inst getBBox] yMax])}]
-  } else {
-    set band_high [expr {min($band_high, [[$inst getBBox] yMin])}]
-  }
-}
-set lane_x [expr {[[$block getCoreArea] xMin] + round($::env(TRUNK_LANE) * $dbu)}]
-set band_y [expr {($band_low + $band_high) / 2}]
-set centre_x [expr {[$die xMax] / 2}]
-set corners_of_path [list [list [$pin_box xMax] [centre_y $pin_box]] [list $lane_x [centre_y $pin_box]] \
-  [list $lane_x $band_y] [list $centre_x $band_y]]
-set spacing [expr {round($::env(TRUNK_SPACING) * $dbu)}]
-set net $port_net
-set index 0
-set travelled [expr {$spacing - round(20 * $dbu)}]
-foreach from [lrange $corners_of_path 0 end-1] to [lrange $corners_of_path 1 end] {
-  lassign $from x1 y1
-  lassign $to x2 y2
-  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  for {set step [expr {$spacing - $travelled}]} {$step <= $length} {incr step $spacing} {
-    set x [expr {$x1 + ($x2 > $x1 ? $step : ($x2 < $x1 ? -$step : 0))}]
-    set y [expr {$y1 + ($y2 > $y1 ? $step : ($y2 < $y1 ? -$step : 0))}]
-    set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$index]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block core_clk_trunk_${index}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr index
-  }
-  set travelled [expr {($travelled + $length) % $spacing}]
-}
-puts [format "core_clk trunk: %d buffers from (%.0f, %.0f) to (%.0f, %.0f) um" $index \
-  [expr {[$pin_box xMax] / double($dbu)}] [expr {[centre_y $pin_box] / double($dbu)}] \
-  [expr {$centre_x / double($dbu)}] [expr {$band_y / double($dbu)}]]
 
-# Split the trunk at the centre into a west and an east half
-set halves {}
-foreach side {west east} offset {-20 20} {
-  set buffer [odb::dbInst_create $block $trunk_master core_clk_$side]
-  [$buffer findITerm A] connect $net
-  set half [odb::dbNet_create $block core_clk_${side}_net]
-  $half setSigType CLOCK
-  [$buffer findITerm X] connect $half
-  $buffer setLocation [expr {$centre_x + round($offset * $dbu)}] $band_y
-  $buffer setPlacementStatus PLACED
-  dict set halves $side $half
-}
-set counts {west 0 east 0}
-foreach iterm $sinks {
-  set side [expr {[centre_x [[$iterm getInst] getBBox]] < $centre_x ? "west" : "east"}]
-  $iterm connect [dict get $halves $side]
-  dict incr counts $side
-}
-puts "core_clk halves: [dict get $counts west] sinks west, [dict get $counts east] sinks east"
-
-# Build the trees below the halves, the gates and the other two clock pins
-set tree_nets [concat [clock_nets [dict get $halves west]] [clock_nets [dict get $halves east]] \
-  [clock_nets [[$block findBTerm hclk] getNet]] [clock_nets [[$block findBTerm rf_clk] getNet]]]
-puts "building trees on [llength $tree_nets] clock nets"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -apply_ndr none
-
-# Hang each SRAM clock pin on the leaf of its own clock's tree that lies nearest the pin, beside the flops that read it
-foreach inst [dict keys $macro_clocks] {
-  set original [$block findNet [dict get $macro_clocks $inst]]
-  if {$original eq $port_net} {
-    set original [dict get $halves [expr {[centre_x [$inst getBBox]] < $centre_x ? "west" : "east"}]]
-  }
-  set pin [$inst findITerm clk0]
-  set pin_x [centre_x [$pin getBBox]]
-  set pin_y [centre_y [$pin getBBox]]
-  set best ""
-  set best_distance ""
-  foreach net [clock_nets $original {clkbuf|buf|clkinv|inv}] {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match *__sdf* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-        break
+# Split a list of pins into groups of at most a given size and radius by k-means on their places, and give each
+# group's pins and centre
+proc spatial_groups {pins size radius} {
+  set groups [expr {max(1, int(ceil([llength $pins] / double($size))))}]
+  set places [lmap pin $pins {centre [[$pin getInst] getBBox]}]
+  set sorted [lsort -integer -index 0 $places]
+  while 1 {
+    set members [k_means $places $sorted $groups]
+    set widest 0
+    foreach entry $members {
+      lassign $entry group_members x y
+      foreach index $group_members {
+        set widest [expr {max($widest, abs([lindex $places $index 0] - $x) + abs([lindex $places $index 1] - $y))}]
       }
     }
-    if {!$leaf} continue
-    set driver [[$net getFirstOutput] getInst]
-    set box [$driver getBBox]
-    set distance [expr {abs([centre_x $box] - $pin_x) + abs([centre_y $box] - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$widest <= $radius * $::dbu || $groups * 20 >= [llength $pins]} break
+    incr groups
+  }
+  set result {}
+  foreach entry $members {
+    lassign $entry group_members x y
+    lappend result [list [lmap index $group_members {lindex $pins $index}] $x $y]
+  }
+  return $result
+}
+
+# Group places around a number of means, seeded along x
+proc k_means {places sorted groups} {
+  set means {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend means [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $groups)}]]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set members [lrepeat $groups {}]
+    set index 0
+    foreach place $places {
+      lassign $place x y
+      set best 0
+      set best_distance ""
+      set group 0
+      foreach mean $means {
+        set distance [expr {abs($x - [lindex $mean 0]) + abs($y - [lindex $mean 1])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+        incr group
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set means [lmap group_members $members {
+      set sum_x 0
+      set sum_y 0
+      foreach index $group_members {
+        incr sum_x [lindex $places $index 0]
+        incr sum_y [lindex $places $index 1]
+      }
+      list [expr {$sum_x / max(1, [llength $group_members])}] [expr {$sum_y / max(1, [llength $group_members])}]
+    }]
+  }
+  set result {}
+  foreach group_members $members mean $means {
+    if {[llength $group_members]} {
+      lappend result [list $group_members {*}$mean]
     }
   }
-  $pin connect $best
-  puts [format "%-24s clk0 on %s, driver %.0f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  return $result
 }
+
+# Move a group of pins to a new net
+proc move_pins {pins name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return $net
+}
+
+# Give the free hclk registers a root buffer at their centre, so that they have the same stages as the gated ones
+set hclk_free {}
+foreach iterm [[dict get $pin_nets hclk] getITerms] {
+  if {[$iterm isInputSignal] && ![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend hclk_free $iterm
+  }
+}
+lassign [lindex [spatial_groups $hclk_free [llength $hclk_free] 1e9] 0] pins x y
+set root [add_buffer hclk_free_root [dict get $pin_nets hclk] $x $y]
+foreach iterm $pins {
+  $iterm disconnect
+  $iterm connect $root
+}
+
+# Collect the core_clk branches: each clock gate, and the free registers in spatial groups
+# A gate is given the strongest drive and moved to the centre of its registers. A gate with more registers than
+# CTS_GATE_SPLIT, or spread wider than CTS_GROUP_RADIUS, is cloned, each copy with its own enable pins and its own
+# share of the registers, so that no subtree needs more than three levels or a long run at its leaves.
+set gate_master [$database findMaster $::env(CTS_GATE_CELL)]
+set branches {}
+set free {}
+foreach iterm [[dict get $pin_nets core_clk] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend free $iterm
+    continue
+  }
+  $inst swapMaster $gate_master
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks [lmap sink [$gclk getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  set copy 0
+  foreach group [spatial_groups $sinks $::env(CTS_GATE_SPLIT) $::env(CTS_GROUP_RADIUS)] {
+    lassign $group pins x y
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy$copy]
+      foreach pin_name {GATE SCE} {
+        [$gate findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+      }
+      [$gate findITerm GCLK] connect [move_pins $pins [$gclk getName]_copy$copy]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    dict set branches [$gate getName] [list [$gate findITerm CLK] $x $y [llength $pins]]
+    incr copy
+  }
+}
+set group 0
+foreach entry [spatial_groups $free $::env(CTS_FREE_GROUP) $::env(CTS_GROUP_RADIUS)] {
+  lassign $entry pins x y
+  dict set branches core_clk_free_$group [list [move_pins $pins core_clk_free_$group] $x $y [llength $pins]]
+  incr group
+}
+
+# Run the trunk as a spine along the band, from the pin buffer north to the spine's row and then east past the last branch
+# The row is the median height of the branches. Repeaters stand TRUNK_SPACING apart along the whole path. A longer
+# stage costs less per millimetre at ss, and the slew at the end of a stage sets the spacing.
+set hand_cells [list core_clk_pin hclk_pin rf_clk_pin hclk_free_root]
+lassign [centre [[$block findInst core_clk_pin] getBBox]] start_x start_y
+set xs [lmap {name branch} $branches {lindex $branch 1}]
+set ys [lsort -integer [lmap {name branch} $branches {lindex $branch 2}]]
+set spine_y [lindex $ys [expr {[llength $ys] / 2}]]
+set leg [expr {abs($spine_y - $start_y)}]
+set length [expr {$leg + [tcl::mathfunc::max {*}$xs] - $start_x}]
+set spacing [expr {round($::env(TRUNK_SPACING) * $dbu)}]
+set segments [list [list 0 [dict get $pin_nets core_clk]]]
+for {set travelled $spacing} {$travelled < $length} {incr travelled $spacing} {
+  if {$travelled <= $leg} {
+    set x $start_x
+    set y [expr {$start_y + ($spine_y > $start_y ? 1 : -1) * $travelled}]
+  } else {
+    set x [expr {$start_x + $travelled - $leg}]
+    set y $spine_y
+  }
+  set index [llength $segments]
+  set net [add_buffer core_clk_trunk_$index [lindex $segments end 1] $x $y]
+  lappend hand_cells core_clk_trunk_$index
+  lappend segments [list $travelled $net]
+}
+puts [format "core_clk trunk: %.0f um from (%.0f, %.0f) along y = %.0f um with %d repeaters" [microns $length] \
+  [microns $start_x] [microns $start_y] [microns $spine_y] [expr {[llength $segments] - 1}]]
+
+# Tap each branch off the trunk segment that passes it, with a buffer of its own on the spine
+# The branch buffer drives the run across the band to the branch's clock gate, which stands at the centre of its
+# registers. A group of free registers gets a root buffer there in place of a gate, so that every branch has the same
+# stages. A run longer than CTS_BRANCH_SPACING gets a repeater half way.
+set leaf_nets {}
+set branch_spacing [expr {round($::env(CTS_BRANCH_SPACING) * $dbu)}]
+dict for {name branch} $branches {
+  lassign $branch target x y count
+  set along [expr {$leg + max(0, $x - $start_x)}]
+  set trunk [lindex $segments 0 1]
+  foreach segment $segments {
+    if {[lindex $segment 0] <= $along} {
+      set trunk [lindex $segment 1]
+    }
+  }
+  set net [add_buffer ${name}_branch $trunk $x $spine_y]
+  lappend hand_cells ${name}_branch
+  set distance [expr {abs($y - $spine_y)}]
+  if {$distance > $branch_spacing} {
+    set net [add_buffer ${name}_repeater $net $x [expr {($y + $spine_y) / 2}]]
+    lappend hand_cells ${name}_repeater
+  }
+  if {[string match core_clk_free_* $name]} {
+    set root [add_buffer ${name}_root $net $x $y]
+    lappend hand_cells ${name}_root
+    foreach iterm [$target getITerms] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    odb::dbNet_destroy $target
+    lappend leaf_nets $root
+  } else {
+    if {[$target getNet] ne "NULL"} {
+      $target disconnect
+    }
+    $target connect $net
+    lappend leaf_nets [[[$target getInst] findITerm GCLK] getNet]
+  }
+  puts [format "branch %-32s %5d sinks at (%.0f, %.0f), tapped %.0f um along the trunk" $name $count [microns $x] \
+    [microns $y] [microns $along]]
+}
+
+# Legalize the hand-placed cells before the tree builder reads their places
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Build the trees below the branches, and the hclk and rf_clk trees from their pin buffers
+set tree_nets $leaf_nets
+foreach port {hclk rf_clk} {
+  set tree_nets [concat $tree_nets [clock_nets [dict get $pin_nets $port]]]
+}
+puts "building trees on [llength $tree_nets] clock nets"
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
+
+# Hang each SRAM clock pin on a buffer of its own beside the pin, driven like the nearest leaf of its own clock's tree
+# The SRAM clock pin is a large load, and on a shared leaf it made that leaf the latest in the tree. A macro behind a
+# clock gate stays behind that gate or one of its copies, which share its enable, and an ungated macro stays ungated.
+foreach inst [dict keys $macro_clocks] {
+  set original [$block findNet [dict get $macro_clocks $inst]]
+  if {$original eq [dict get $port_nets core_clk]} {
+    set starts [lmap net $leaf_nets {expr {[string match core_clk_free_* [$net getName]] ? $net : [continue]}}]
+  } elseif {$original eq [dict get $port_nets hclk]} {
+    set starts [list [dict get $pin_nets hclk]]
+  } else {
+    set starts [list $original]
+    foreach net [$block getNets] {
+      if {[string match [$original getName]_copy* [$net getName]]} {
+        lappend starts $net
+      }
+    }
+  }
+  set pin [$inst findITerm clk0]
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  set best ""
+  set best_distance ""
+  foreach start $starts {
+    foreach net [clock_nets $start {clkbuf|buf|clkinv|inv}] {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *__*df* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} continue
+      lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set leaf [[$best getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  $pin connect [add_buffer [$inst getName]_clock $parent $pin_x $pin_y [$leaf getMaster]]
+  lappend hand_cells [$inst getName]_clock
+  puts [format "%-32s clk0 on a sibling of %s, %.0f um away" [$inst getName] [$best getName] [microns $best_distance]]
+}
+
+# Legalize the tree builder's buffers, so that the arrivals below are those of the final places
+detailed_placement
 
 # Time the trees as built
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# Report the spread of late clock arrival at a set of register clock pins, which is the slow corner's
-# Pins that no clock edge reaches (an SRAM clock pin on a stopped port, say) are left out.
+# Give the spread of late clock arrival at a set of clock pins, which is the slow corner's
+# Pins that no clock edge reaches are left out.
 proc clock_arrival {pins} {
   set times {}
   foreach pin $pins {
@@ -200,71 +405,84 @@ lassign [crossing_pins core_clk hclk] core_starts hclk_ends
 set hclk_pins [concat $hclk_starts $hclk_ends]
 set core_pins [concat $core_starts $core_ends]
 
-# Find the pin where each branch of core_clk leaves the halves: a clock gate, or the first buffer of the free registers
-proc branch_roots {} {
-  set roots {}
+# Repair slew and capacitance before the branches are measured, because it changes clock arrival where a long net is
+# buffered. The hand-placed part of the tree is kept out of it.
+set_dont_touch [get_cells $hand_cells]
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+unset_dont_touch [get_cells $hand_cells]
+
+# Delay an early branch by buffer stages at its tap until its earliest register is within the skew goal of the latest
+# The latest branch sets the insertion delay and is left alone. A stage is a small buffer driving the next one beside
+# it, so the added delay scales with the corner like the rest of the tree and keeps the slew sharp.
+proc branch_pins {} {
+  set found {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-    set below ""
-    while {$driver ne "NULL" && ![regexp {__sdlclkp_| core_clk_(west|east)$} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} {
-      set below $driver
+    while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
       set next "NULL"
       foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
           set next [[$iterm getNet] getFirstOutput]
         }
       }
       set driver $next
     }
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-      dict lappend roots [$inst findITerm CLK] $pin
-    } else {
-      foreach iterm [[$below getInst] getITerms] {
-        if {[$iterm isInputSignal]} {
-          dict lappend roots $iterm $pin
-        }
-      }
+    if {$driver ne "NULL"} {
+      dict lappend found [$driver getInst] $pin
     }
   }
-  return $roots
+  return $found
 }
-
-# Delay each branch until its mean arrival is within the tolerance of the latest branch's
-# The tree builder does not balance the gated branches against each other when it is given the nets, and they arrived 2.7 ns apart.
-set roots [branch_roots]
-set target 0
-dict for {root pins} $roots {
-  set target [expr {max($target, [lindex [clock_arrival $pins] 1])}]
-}
-set index 0
-dict for {root pins} $roots {
-  set name [[$root getInst] getName]
-  for {set step 0} {$step < 12} {incr step} {
-    set mean [lindex [clock_arrival $pins] 1]
-    if {$target - $mean < $::env(BRANCH_TOLERANCE)} break
-    set cell [expr {$target - $mean > 1.0 ? $::env(BRANCH_DELAY_CELL) : $::env(BRANCH_FINE_CELL)}]
-    set box [[$root getInst] getBBox]
-    set delay [odb::dbInst_create $block [$db findMaster $cell] core_clk_delay_$index]
-    set delayed [odb::dbNet_create $block core_clk_delay_${index}_net]
-    $delayed setSigType CLOCK
-    set net [$root getNet]
-    $root disconnect
-    $root connect $delayed
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $delayed
-    $delay setLocation [expr {[$box xMin] - round(5 * $dbu)}] [$box yMin]
-    $delay setPlacementStatus PLACED
-    incr index
-    estimate_parasitics -placement
+set branch_sinks [branch_pins]
+set latest 0
+dict for {buffer pins} $branch_sinks {
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] > $latest} {
+      set latest [get_property $pin arrival_max_rise]
+      set latest_pin [get_full_name $pin]
+    }
   }
-  puts [format "branch %-36s %5d sinks, mean %.3f ns, target %.3f ns" $name [llength $pins] [lindex [clock_arrival $pins] 1] $target]
+}
+puts [format "latest core_clk sink %s at %.3f ns" $latest_pin $latest]
+set goal [expr {$latest - $::env(CTS_SKEW_GOAL)}]
+set trim_master [$database findMaster $::env(CTS_TRIM_BUFFER)]
+dict for {buffer pins} $branch_sinks {
+  set before [lindex [clock_arrival $pins] 0]
+  set stages 0
+  while {[lindex [clock_arrival $pins] 0] < $goal && $stages < 8} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [centre [$buffer getBBox]] x y
+    set delayed [add_buffer [$buffer getName]_delay$stages $net [expr {$x - round(4 * $dbu)}] $y $trim_master]
+    lappend hand_cells [$buffer getName]_delay$stages
+    $input connect $delayed
+    incr stages
+    estimate_parasitics -placement
+    if {[lindex [clock_arrival $pins] 2] > $latest} {
+      set stage [$block findInst [$buffer getName]_delay[expr {$stages - 1}]]
+      set delayed [[$stage findITerm X] getNet]
+      $input disconnect
+      $input connect [[$stage findITerm A] getNet]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $delayed
+      set hand_cells [lrange $hand_cells 0 end-1]
+      incr stages -1
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts [format "branch %-40s earliest %.3f ns, now %.3f ns after %d stages (goal %.3f ns)" [$buffer getName] $before \
+    [lindex [clock_arrival $pins] 0] $stages $goal]
 }
 
 # Delay the hclk root until its crossing registers see core_clk's arrival
-set hclk_port [$block findBTerm hclk]
-set pin_box [[lindex [$hclk_port getBPins] 0] getBBox]
+# hclk serves only the west area, so its tree is shorter than core_clk's, and the crossing would otherwise fill with hold buffers.
+set hclk_pin [$block findInst hclk_pin]
+lassign [centre [$hclk_pin getBBox]] pin_x pin_y
 set added 0
 while 1 {
   set core_mean [lindex [clock_arrival $core_pins] 1]
@@ -273,20 +491,17 @@ while 1 {
   puts [format "hclk crossing: core_clk %.3f ns, hclk %.3f ns, offset %.3f ns after %d delay cells" $core_mean $hclk_mean $offset $added]
   if {$offset < $::env(HCLK_OFFSET) || $added >= 40} break
   set cell [expr {$offset > $::env(HCLK_COARSE_OFFSET) ? $::env(HCLK_DELAY_CELL) : $::env(HCLK_FINE_CELL)}]
-  set delay [odb::dbInst_create $block [$db findMaster $cell] hclk_delay_$added]
-  set delayed [odb::dbNet_create $block hclk_delay_${added}_net]
-  $delayed setSigType CLOCK
-  foreach iterm [[$hclk_port getNet] getITerms] {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  [$delay findITerm A] connect [$hclk_port getNet]
-  [$delay findITerm X] connect $delayed
-  $delay setLocation [expr {[$pin_box xMax] + round((10 + 4 * $added) * $dbu)}] [centre_y $pin_box]
-  $delay setPlacementStatus PLACED
+  set input [[$hclk_pin findITerm A] getNet]
+  [$hclk_pin findITerm A] disconnect
+  set delayed [add_buffer hclk_delay_$added $input [expr {$pin_x + round((10 + 4 * $added) * $dbu)}] $pin_y [$database findMaster $cell]]
+  [$hclk_pin findITerm A] connect $delayed
+  lappend hand_cells hclk_delay_$added
   incr added
   estimate_parasitics -placement
 }
+
+# Keep the repairs off the hand-placed part of the tree
+set_dont_touch [get_cells $hand_cells]
 
 # Repair setup and hold at the slow and fast corners, with the scan enable free so that shift paths get hold repair too
 # The enable is static in both modes, so its own paths are left out of setup repair.
@@ -303,25 +518,31 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report insertion and skew of each clock at the slow corner
+# Report insertion and skew of each clock at the slow corner, SRAM clock pins included
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 set report [open $flow_dir/4_cts_clocks.rpt w]
 foreach clock {core_clk hclk rf_clk} {
-  lassign [clock_arrival [all_registers -clock $clock -clock_pins]] early mean late count
+  set pins [all_registers -clock $clock -clock_pins]
+  dict for {inst domain} $macro_domains {
+    if {$domain eq $clock} {
+      lappend pins [get_pins [$inst getName]/clk0]
+    }
+  }
+  lassign [clock_arrival $pins] early mean late count
   set line [format "%-9s %5d sinks  insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $count $early $late $mean [expr {$late - $early}]]
   puts $line
   puts $report $line
 }
 
-# Report the core_clk registers by the clock gate or half that roots their branch
+# Report the core_clk sinks by the branch that roots them
 set groups {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-  while {$driver ne "NULL" && ![regexp {__sdlclkp_| core_clk_(west|east)$} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} {
+  while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
     set next "NULL"
     foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
         set next [[$iterm getNet] getFirstOutput]
       }
     }
@@ -333,7 +554,12 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 dict for {root pins} $groups {
   lassign [clock_arrival $pins] early mean late count
-  set line [format "  %-32s %5d sinks  %.3f to %.3f ns" $root $count $early $late]
+  set line [format "  %-40s %5d sinks  %.3f to %.3f ns" $root $count $early $late]
+  puts $line
+  puts $report $line
+}
+foreach inst [dict keys $macro_clocks] {
+  set line [format "  %-40s clk0 %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/clk0] arrival_max_rise]]
   puts $line
   puts $report $line
 }
@@ -346,6 +572,7 @@ puts $report $line
 close $report
 report_clock_skew
 report_checks -path_delay max -through [lindex $core_pins 0] -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns

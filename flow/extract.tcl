@@ -1,6 +1,6 @@
 # Parasitic extraction of one corner
 source flow/load.tcl
-open_stage 6_final
+open_stage [expr {[info exists ::env(SPEF_STAGE)] ? $::env(SPEF_STAGE) : "6_final"}]
 
 # Extract the routed nets with this corner's rules
 define_process_corner -ext_model_index 0 X

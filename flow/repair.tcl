@@ -5,9 +5,10 @@ read_sdc $::env(FUNC_SDC)
 source $::env(LAYER_RC)
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
 
-# Free the scan enable, which the functional constraints hold at 0
-# A constant net is skipped by buffer_ports and repair_design, and scan_en must still get its buffer tree to every flop.
-unset_case_analysis [get_ports scan_en]
+# Free the static test inputs, which the functional constraints hold at 0
+# A constant net is skipped by buffer_ports and repair_design, and test_mode and scan_en cross the die to every flop,
+# clock gate and SRAM select, so they must get their buffer trees here. Later repairs see them as constants.
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Give every tied pin a tie cell of its own beside it
 # The one shared constant net reaches the SRAM port-1 pins in the core margin, and its diodes there could not be placed.

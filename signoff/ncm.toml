@@ -161,3 +161,16 @@ sources.VGND = [
   ["met5", 1.0, 1571.76],
   ["met5", 3245.0, 1571.76],
 ]
+
+# Hand-off views committed by make views-commit
+[[rebuilt]]
+committed = "views/ncm.lef"
+built = "build/flow/handoff/ncm.lef"
+
+[[rebuilt]]
+committed = "views/ncm_*.lib"
+built = "build/flow/handoff/ncm_*.lib"
+
+[[rebuilt]]
+committed = "views/ncm_*.sdc"
+built = "build/flow/handoff/ncm_*.sdc"

@@ -1,0 +1,274 @@
+# Post-route ECO
+set corners {slow fast}
+source flow/load.tcl
+open_stage 5_2_route
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_RC)
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTE_LAYER)
+foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set start [clock seconds]
+proc progress {text} {
+  puts "\[eco\] [expr {[clock seconds] - $::start}] s: $text"
+}
+
+# Read the routed parasitics of the slow and fast corners
+# They are extracted in sessions of their own, because extraction rewrites the wires of the database, and the
+# router then refuses them as diagonal (DRT-1010).
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_2_route.$corner.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# Give the mean late arrival at a set of clock pins
+proc mean_arrival {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {$time > -1e6 && $time < 1e6} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Collect the register clock pins on both sides of the hclk and core_clk crossing
+proc crossing_pins {} {
+  set pins {hclk {} core_clk {}}
+  foreach {from to} {hclk core_clk core_clk hclk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [list [get_property $path startpoint] [get_property $path endpoint]] clock [list $from $to] {
+        if {[get_property $point is_port]} continue
+        foreach pin [get_pins -of_objects [$point instance]] {
+          if {[get_property $pin lib_pin_name] eq "CLK"} {
+            dict set pins $clock [get_full_name $pin] $pin
+          }
+        }
+      }
+    }
+  }
+  return [list [dict values [dict get $pins hclk]] [dict values [dict get $pins core_clk]]]
+}
+
+# Route, clearing the wires that the router refuses before trying again
+# An ECO route can stop with DRT-1231 (no pin access) on a cell that was not touched, or with DRT-1010 on the existing
+# wire of an untouched net, whose via and pin extension it reads as one diagonal segment. Rerouting those nets clears it.
+proc route_touched {report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return
+    }
+    set nets {}
+    set log [open $::flow_dir/5_3_eco.log]
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+        set inst [$::block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set nets [[$iterm getNet] getName] 1
+          }
+        }
+      }
+      if {[regexp {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)} $line -> net_name]} {
+        dict set nets $net_name 1
+      }
+    }
+    close $log
+    set cleared 0
+    foreach name [dict keys $nets] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    progress "detailed_route stopped, $cleared refused wires cleared (attempt $attempt)"
+    if {$cleared == 0} {
+      error $message
+    }
+  }
+  error "detailed_route failed after four attempts"
+}
+
+# Record each cell's master and place, and each net's pins
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set cells_before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# Retune the hclk root delay to core_clk's extracted arrival at the crossing
+# The clock stage tunes it on placement estimates, which read the delay cells and the long core_clk trunk differently
+# from extraction. A delay cell is added ahead of the pin buffer while hclk is early, and the one that drives the pin
+# buffer is swapped for a faster one while hclk is late. Only those cells and their nets change.
+lassign [crossing_pins] hclk_pins core_pins
+proc hclk_offset {} {
+  return [expr {[mean_arrival $::core_pins] - [mean_arrival $::hclk_pins]}]
+}
+set hclk_root [$block findInst hclk_pin]
+progress [format "hclk offset %.3f ns at ss before retuning" [hclk_offset]]
+for {set step 0} {$step < 8 && abs([hclk_offset]) > $::env(HCLK_OFFSET)} {incr step} {
+  set input [$hclk_root findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {[hclk_offset] > 0} {
+    set master [expr {[hclk_offset] > $::env(HCLK_COARSE_OFFSET) ? $::env(HCLK_DELAY_CELL) : $::env(HCLK_FINE_CELL)}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] hclk_delay_eco$step]
+    set net [odb::dbNet_create $block hclk_delay_eco${step}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    $cell setLocation {*}[$hclk_root getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  } elseif {$driver ne "NULL" && [string match hclk_delay_* [[$driver getInst] getName]]} {
+    set cell [$driver getInst]
+    set ladder $::env(HCLK_TUNE_CELLS)
+    set index [lsearch -exact $ladder [[$cell getMaster] getName]]
+    if {$index + 1 >= [llength $ladder]} break
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+    $cell setDoNotTouch 1
+  } else {
+    break
+  }
+  progress [format "hclk offset %.3f ns at ss after [$cell getName] became [[$cell getMaster] getName]" [hclk_offset]]
+}
+
+# Protect the gates with diodes first, so that the repair below sees their load
+repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin 10
+progress "repair_antennas done"
+
+# Repair slew, capacitance and fanout with the static test nets free
+# test_mode and scan_en are constants under the functional case analysis, which hides their long nets from repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+progress "repair_design done"
+
+# Repair setup and hold with the scan enable free, as after the tree
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+progress "repair_timing done"
+
+# Legalize new and resized cells with the others locked
+# New cells are padded by one site, because a diode that abuts a pin can leave the router no access point (DRT-1231).
+set locked {}
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $state 0] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [string match CORE* [[$inst getMaster] getType]]} {
+    lappend padded [$inst getName]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+}
+detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "[llength $padded] cells legalized, [llength $locked] locked"
+
+# Clear the wires of nets whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set cleared 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+progress "[dict size $touched] nets touched, $cleared wires cleared"
+
+# Reroute the touched nets
+global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+route_touched $flow_dir/5_3_eco_drc.rpt
+progress "rerouted"
+
+# Repair the antennas that the new routes break, three rounds at most
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas
+  set violations [ant::antenna_violation_count]
+  progress "antenna round $round: $violations nets"
+  if {$violations == 0} break
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+  route_touched $flow_dir/5_3_eco_drc_$round.rpt
+}
+check_antennas -report_file $flow_dir/5_3_eco_antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+  puts "\[eco\] FAIL: [ant::antenna_violation_count] nets still break an antenna rule"
+}
+
+save_stage 5_3_eco
+
+# Time the result on fresh extraction, after the database is written
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
+  write_spef $flow_dir/5_3_eco.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_3_eco.$corner.spef
+}
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
