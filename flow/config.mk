@@ -111,6 +111,8 @@ DIODE_CELL       = sky130_fd_sc_hd__diode_2
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 ECO_HOLD_MARGIN  = 0.05
+# hclk may arrive this many ns before core_clk at the crossing registers, and never after
+ECO_HCLK_EARLY   = 0.15
 # Masters tried for the last hclk delay cell, from the longest delay to the shortest
 HCLK_TUNE_CELLS  = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
                    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4

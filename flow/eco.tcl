@@ -39,21 +39,32 @@ proc mean_arrival {pins} {
 }
 
 # Collect the register clock pins on both sides of the hclk and core_clk crossing
+# A crossing register is an hclk register with a core_clk register in its fan-out or fan-in, and such a core_clk
+# register, as the own clock report counts them.
 proc crossing_pins {} {
-  set pins {hclk {} core_clk {}}
-  foreach {from to} {hclk core_clk core_clk hclk} {
-    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 -endpoint_path_count 1] {
-      foreach point [list [get_property $path startpoint] [get_property $path endpoint]] clock [list $from $to] {
-        if {[get_property $point is_port]} continue
-        foreach pin [get_pins -of_objects [$point instance]] {
-          if {[get_property $pin lib_pin_name] eq "CLK"} {
-            dict set pins $clock [get_full_name $pin] $pin
-          }
-        }
+  set core_cells {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set core_cells [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set hclk_side {}
+  set core_side {}
+  foreach pin [all_registers -clock hclk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction==output"]
+    set inputs [get_pins -of_objects $cell -filter "direction==input && is_clock==0"]
+    set crossing 0
+    foreach far [concat [get_fanout -from $outputs -endpoints_only -flat] [get_fanin -to $inputs -startpoints_only -flat]] {
+      set far_cell [get_full_name [get_cells -quiet -of_objects $far]]
+      if {[dict exists $core_cells $far_cell]} {
+        dict set core_side $far_cell [dict get $core_cells $far_cell]
+        set crossing 1
       }
     }
+    if {$crossing} {
+      lappend hclk_side $pin
+    }
   }
-  return [list [dict values [dict get $pins hclk]] [dict values [dict get $pins core_clk]]]
+  return [list $hclk_side [dict values $core_side]]
 }
 
 # Route, clearing the wires that the router refuses before trying again
@@ -120,17 +131,85 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
 
+# Time the clock trees without derates below, as the own clock report does
+unset_timing_derate
+
+# Take a delay stage out of a branch that extraction shows later than the latest undelayed branch
+# The clock stage delays early branches on placement estimates. Where extraction puts such a branch past the latest
+# branch that has no stages, its last stage is removed, which shortens the insertion delay without adding skew.
+proc branch_arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
+      set next "NULL"
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+          set next [[$iterm getNet] getFirstOutput]
+        }
+      }
+      set driver $next
+    }
+    if {$driver ne "NULL"} {
+      set time [get_property $pin arrival_max_rise]
+      set name [[$driver getInst] getName]
+      if {![dict exists $found $name] || $time > [dict get $found $name]} {
+        dict set found $name $time
+      }
+    }
+  }
+  return $found
+}
+set latest_plain 0
+set arrivals [branch_arrivals]
+dict for {name time} $arrivals {
+  if {[$block findInst ${name}_delay0] eq "NULL"} {
+    set latest_plain [expr {max($latest_plain, $time)}]
+  }
+}
+set removed 0
+dict for {name time} $arrivals {
+  if {$time <= $latest_plain} continue
+  set last -1
+  while {[$block findInst ${name}_delay[expr {$last + 1}]] ne "NULL"} {
+    incr last
+  }
+  if {$last < 0} continue
+  set stage [$block findInst ${name}_delay$last]
+  set output [[$stage findITerm X] getNet]
+  set input [[$stage findITerm A] getNet]
+  $stage setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  incr removed
+  progress [format "branch %s at %.3f ns after the latest undelayed one at %.3f ns, stage %d taken out" $name $time $latest_plain $last]
+}
+progress "$removed delay stages taken out"
+
 # Retune the hclk root delay to core_clk's extracted arrival at the crossing
 # The clock stage tunes it on placement estimates, which read the delay cells and the long core_clk trunk differently
-# from extraction. A delay cell is added ahead of the pin buffer while hclk is early, and the one that drives the pin
-# buffer is swapped for a faster one while hclk is late. Only those cells and their nets change.
+# from extraction. hclk is kept up to ECO_HCLK_EARLY ahead of core_clk and never behind it, because its own latest
+# registers then stay under the insertion limit. A delay cell is added ahead of the pin buffer while hclk is too early,
+# and the one that drives the pin buffer is swapped for a faster one while hclk is late. Only those cells and their
+# nets change.
 lassign [crossing_pins] hclk_pins core_pins
 proc hclk_offset {} {
   return [expr {[mean_arrival $::core_pins] - [mean_arrival $::hclk_pins]}]
 }
 set hclk_root [$block findInst hclk_pin]
-progress [format "hclk offset %.3f ns at ss before retuning" [hclk_offset]]
-for {set step 0} {$step < 8 && abs([hclk_offset]) > $::env(HCLK_OFFSET)} {incr step} {
+progress [format "hclk offset %.3f ns at ss before retuning, at %d hclk and %d core_clk registers" [hclk_offset] \
+  [llength $hclk_pins] [llength $core_pins]]
+for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_offset] < 0)} {incr step} {
   set input [$hclk_root findITerm A]
   set driver [[$input getNet] getFirstOutput]
   if {[hclk_offset] > 0} {
@@ -139,8 +218,10 @@ for {set step 0} {$step < 8 && abs([hclk_offset]) > $::env(HCLK_OFFSET)} {incr s
     set net [odb::dbNet_create $block hclk_delay_eco${step}_net]
     $net setSigType CLOCK
     [$cell findITerm A] connect [$input getNet]
+    $hclk_root setDoNotTouch 0
     $input disconnect
     $input connect $net
+    $hclk_root setDoNotTouch 1
     [$cell findITerm X] connect $net
     $cell setLocation {*}[$hclk_root getLocation]
     $cell setPlacementStatus PLACED
