@@ -113,6 +113,10 @@ ECO_CAP_MARGIN   = 10
 ECO_HOLD_MARGIN  = 0.05
 # hclk may arrive this many ns before core_clk at the crossing registers, and never after
 ECO_HCLK_EARLY   = 0.15
+# Worst clock-pin slew at ss before a leaf net is split: the specification's 150 ps at tt is about 0.23 ns at ss
+ECO_CLOCK_SLEW   = 0.20
+# A tie cell farther than this from its one load, in um, is moved beside it
+ECO_TIE_DISTANCE = 30
 # Masters tried for the last hclk delay cell, from the longest delay to the shortest
 HCLK_TUNE_CELLS  = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
                    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4

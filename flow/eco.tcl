@@ -23,6 +23,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_2_route.$corner.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set worst 0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts [format "\[eco\] worst clock-pin slew at ss %.3f ns (limit ECO_CLOCK_SLEW %.3f ns)" $worst $::env(ECO_CLOCK_SLEW)]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -70,9 +75,25 @@ proc crossing_pins {} {
 # Route, clearing the wires that the router refuses before trying again
 # An ECO route can stop with DRT-1231 (no pin access) on a cell that was not touched, or with DRT-1010 on the existing
 # wire of an untouched net, whose via and pin extension it reads as one diagonal segment. Rerouting those nets clears it.
+# The router's own count of markers at the end of a route is printed and not acted on. In run 10 it ended every
+# ECO route with 475 markers (shorts between neighbouring tracks) that stayed through 64 iterations and came back
+# after the nets in them were cleared and routed again, while sign-off's DRC deck and LVS on the streamed layout
+# found no short and no metal spacing error. The layout is judged by those.
+proc drc_markers {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
 proc route_touched {report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      progress "detailed_route ended with [drc_markers $report] markers of its own"
       return
     }
     set nets {}
@@ -240,6 +261,84 @@ for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_
   progress [format "hclk offset %.3f ns at ss after [$cell getName] became [[$cell getMaster] getName]" [hclk_offset]]
 }
 
+# Split the leaf nets of the clock trees whose sinks see too slow an edge
+source flow/clock_slew.tcl
+dict for {net slew} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
+  set name [$net getName]
+  # Pieces in proportion to the excess, since the slew falls a little less than the load
+  set pieces [expr {int(ceil(1.5 * $slew / $::env(ECO_CLOCK_SLEW)))}]
+  set clones [split_clock_net $net $pieces]
+  if {[llength $clones] == 0} {
+    progress [format "clock net %s at %.3f ns left alone: its driver is no clock buffer" $name $slew]
+  } else {
+    progress [format "clock net %s at %.3f ns split in %d, clones %s" $name $slew [expr {[llength $clones] + 1}] \
+      [join [lmap clone $clones {$clone getName}] ", "]]
+  }
+}
+
+# Tie cells beside the pins that they hold
+# Global placement left the port-1 ties of two SRAMs about 430 um from their pins (run 10), where the SRAM inputs
+# allow 0.04 ns of slew. A tie cell with one load farther than ECO_TIE_DISTANCE is moved onto that load's pin, and the
+# legalization below puts it on the nearest free site.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [[lindex $loads 0] getAvgXY] - x y
+  lassign [$inst getLocation] cx cy
+  if {abs($x - $cx) + abs($y - $cy) <= $::env(ECO_TIE_DISTANCE) * $dbu} continue
+  $inst setLocation $x $y
+  incr moved
+}
+progress "$moved tie cells moved to their pins"
+
+# Abutting cells whose npc shapes come closer than npc.2's 0.27 um, listed by scripts/npc_pairs.py from the kit's
+# layouts (run 10: 35 markers, every one an and2_0 with o21ai_0, buf_1 or another listed cell on its left). An and2_0
+# becomes an and2_1, which has the same outline and clears every left neighbour; the right cell of any other pair is
+# legalized again below with a site of padding.
+set npc_pairs [dict create]
+set file [open flow/npc_pairs.txt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "sky130*" $line]} {
+    dict set npc_pairs [join $line " "] 1
+  }
+}
+close $file
+set left_of [dict create]
+foreach inst [$block getInsts] {
+  if {[string match CORE* [[$inst getMaster] getType]]} {
+    set box [$inst getBBox]
+    dict set left_of "[$box xMax],[$box yMin]" $inst
+  }
+}
+set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set swapped 0
+set relegalize {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $left_of "[$box xMin],[$box yMin]"]} continue
+  set left [dict get $left_of "[$box xMin],[$box yMin]"]
+  if {![dict exists $npc_pairs "[[$left getMaster] getName] [[$inst getMaster] getName]"]} continue
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+    $inst swapMaster $and2_1
+    incr swapped
+  } else {
+    lappend relegalize [$inst getName]
+  }
+}
+progress "npc.2 pairs: $swapped and2_0 cells became and2_1, [llength $relegalize] cells legalized again"
+
 # Protect the gates with diodes first, so that the repair below sees their load
 repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin 10
 progress "repair_antennas done"
@@ -265,6 +364,7 @@ set locked {}
 dict for {name state} $cells_before {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $state 0] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {$name in $relegalize} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -349,6 +449,11 @@ foreach corner {slow fast} {
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set worst 0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts [format "\[eco\] worst clock-pin slew at ss %.3f ns (limit ECO_CLOCK_SLEW %.3f ns)" $worst $::env(ECO_CLOCK_SLEW)]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

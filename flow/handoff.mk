@@ -59,8 +59,8 @@ handoff: gds liberty abstract constraints
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/ncm.gds
-	@cp $(VIEWS_DIR)/ncm.lef $(VIEWS_DIR)/ncm.v $(VIEWS_DIR)/ncm_power.v $(VIEWS_DIR)/ncm_*.lib $(VIEWS_DIR)/ncm_*.sdc \
-	  $(HANDOFF_DIR)/
+	@cp $(VIEWS_DIR)/ncm.lef $(VIEWS_DIR)/ncm.v $(VIEWS_DIR)/ncm_power.v $(VIEW_CORNERS:%=$(VIEWS_DIR)/ncm_%.lib) \
+	  $(VIEW_MODES:%=$(VIEWS_DIR)/ncm_%.sdc) $(HANDOFF_DIR)/
 	@$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_DIR)/6_final.$(corner).spef $(HANDOFF_DIR)/ncm_$(corner).spef &&) true
 	@cd $(HANDOFF_DIR) && { \
 	  echo "# ncm hand-off views, each from 6_final.odb with SHA-256 $$(sha256sum $(abspath $(FLOW_DIR))/6_final.odb | cut -c1-64)"; \
