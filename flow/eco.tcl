@@ -261,9 +261,11 @@ for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_
   progress [format "hclk offset %.3f ns at ss after [$cell getName] became [[$cell getMaster] getName]" [hclk_offset]]
 }
 
-# Split the leaf nets of the clock trees whose sinks see too slow an edge
+# Split the clock nets that give a register pin or a late branch too slow an edge
 source flow/clock_slew.tcl
-dict for {net slew} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
+set slow_nets [dict merge [late_clock_nets $::env(ECO_LATE_CLOCK) $::env(ECO_CLOCK_SLEW)] \
+  [slow_clock_nets $::env(ECO_CLOCK_SLEW)]]
+dict for {net slew} $slow_nets {
   set name [$net getName]
   # Pieces in proportion to the excess, since the slew falls a little less than the load
   set pieces [expr {int(ceil(1.5 * $slew / $::env(ECO_CLOCK_SLEW)))}]
@@ -275,33 +277,6 @@ dict for {net slew} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
       [join [lmap clone $clones {$clone getName}] ", "]]
   }
 }
-
-# Tie cells beside the pins that they hold
-# Global placement left the port-1 ties of two SRAMs about 430 um from their pins (run 10), where the SRAM inputs
-# allow 0.04 ns of slew. A tie cell with one load farther than ECO_TIE_DISTANCE is moved onto that load's pin, and the
-# legalization below puts it on the nearest free site.
-set dbu [$block getDbUnitsPerMicron]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach load [$net getITerms] {
-      if {$load ne $iterm} {
-        lappend loads $load
-      }
-    }
-  }
-  if {[llength $loads] != 1} continue
-  lassign [[lindex $loads 0] getAvgXY] - x y
-  lassign [$inst getLocation] cx cy
-  if {abs($x - $cx) + abs($y - $cy) <= $::env(ECO_TIE_DISTANCE) * $dbu} continue
-  $inst setLocation $x $y
-  incr moved
-}
-progress "$moved tie cells moved to their pins"
 
 # Abutting cells whose npc shapes come closer than npc.2's 0.27 um, listed by scripts/npc_pairs.py from the kit's
 # layouts (run 10: 35 markers, every one an and2_0 with o21ai_0, buf_1 or another listed cell on its left). An and2_0

@@ -41,6 +41,11 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 name = ["*.u_mem/addr0*", "*.u_mem/wmask0*", "*.u_mem/din0*", "*.u_mem/csb0", "*.u_mem/web0"]
 reason = "the SRAM views set a 0.04 ns transition limit on these inputs that no sky130hd cell can drive; the SDC holds them to its own 1.5 ns limit"
 
+# Tied port-1 pins of the SRAMs in the die corners
+[[timing.macro_pin]]
+name = ["u_capture.u_cap0.u_mem/addr1*", "u_capture.u_cap0.u_mem/csb1", "u_capture.u_cap2.u_mem/addr1*", "u_capture.u_cap2.u_mem/csb1"]
+reason = "port 1 is tied off and its nets never switch; these two macros stand in the die corners with their port-1 pins on the die edge, so each tie reaches its pin across the macro (about 420 um) and no sky130hd cell meets the 0.04 ns limit of the SRAM view there; the SDC holds them to its own 1.5 ns limit"
+
 # AHB-Lite signals that a word-only slave does not need
 [[allow]]
 what = "unread_input"
