@@ -115,8 +115,6 @@ ECO_HOLD_MARGIN  = 0.05
 ECO_HCLK_EARLY   = 0.15
 # Worst clock-pin slew at ss before a leaf net is split: the specification's 150 ps at tt is about 0.23 ns at ss
 ECO_CLOCK_SLEW   = 0.20
-# Registers clocked later than this at ss, in ns without derates, have the slow nets above them split too
-ECO_LATE_CLOCK   = 3.90
 # Masters tried for the last hclk delay cell, from the longest delay to the shortest
 HCLK_TUNE_CELLS  = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
                    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4

@@ -261,11 +261,9 @@ for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_
   progress [format "hclk offset %.3f ns at ss after [$cell getName] became [[$cell getMaster] getName]" [hclk_offset]]
 }
 
-# Split the clock nets that give a register pin or a late branch too slow an edge
+# Split the leaf nets of the clock trees whose sinks see too slow an edge
 source flow/clock_slew.tcl
-set slow_nets [dict merge [late_clock_nets $::env(ECO_LATE_CLOCK) $::env(ECO_CLOCK_SLEW)] \
-  [slow_clock_nets $::env(ECO_CLOCK_SLEW)]]
-dict for {net slew} $slow_nets {
+dict for {net slew} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
   set name [$net getName]
   # Pieces in proportion to the excess, since the slew falls a little less than the load
   set pieces [expr {int(ceil(1.5 * $slew / $::env(ECO_CLOCK_SLEW)))}]
