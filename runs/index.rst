@@ -100,3 +100,23 @@ reached. Each row links to its record.
      - 0
      - 0 router
      - 541,604
+   * - ``09_clock_tree.rst``
+     - clock stage trials
+     - 8
+     - 50,058
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``10_closure.rst``
+     - signoff, whole, and release
+     - 8
+     - 50,050
+     - +0.199
+     - 0.0
+     - +0.069 (ff)
+     - 0
+     - 0
+     - 540,546
