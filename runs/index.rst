@@ -120,3 +120,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 540,546
+   * - ``11_release.rst``
+     - release run on the rebuild
+     - 8
+     - 50,050
+     - +0.199
+     - 0.0
+     - +0.069 (ff)
+     - 0
+     - 0
+     - 540,546
