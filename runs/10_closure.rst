@@ -85,7 +85,7 @@ of signal wire, 44.51 mW. The own checks passed on the hold-buffer share
 four-state simulation. The ECO stage split eight nets and replaced 36 and2_0
 cells, and its last extraction read a worst register clock-pin slew of
 0.231 ns at ss on an rf_clk net whose farthest register stood 516 um from
-its buffer. Sign-off read it at tt within 150 ps.
+its buffer. Sign-off read it at tt as 147.1 ps, within the 150 ps limit.
 
 The own clock report failed at ss in both modes::
 
