@@ -8,10 +8,10 @@ OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Settings that every stage stamp covers, so that a change reruns the stages
 FLOW_VARS = DESIGN RTL_FILES SCH_TAPS SYNTH_DELAY_PS DONT_USE SYNTH_DONT_USE UTILIZATION ASPECT CORE_MARGIN SITE \
-            MACRO_CHANNEL MACRO_HALO MACROS_NORTH MACROS_SOUTH PIN_LAYER_H PIN_LAYER_V TAP_CELL TAP_DISTANCE \
+            MACRO_CHANNEL MACRO_HALO MACRO_EAST_GAP MACROS_NORTH MACROS_SOUTH PIN_LAYER_H PIN_LAYER_V TAP_CELL TAP_DISTANCE \
             RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH PLACE_DENSITY MIN_ROUTE_LAYER \
-            MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER TRUNK_BUFFER TRUNK_SPACING \
-            CTS_GATE_CELL CTS_GATE_SPLIT CTS_GROUP_RADIUS CTS_FREE_GROUP CTS_BRANCH_SPACING CTS_SKEW_GOAL CTS_TRIM_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET SETUP_REPAIR_PASSES HOLD_MARGIN HOLD_BUFFER_PERCENT \
+            MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER CLOCK_WIRE_R CLOCK_WIRE_C TRUNK_BUFFER TRUNK_SPACING TAP_SPAN TAP_BRANCHES TAP_MIN_BRANCHES TRUNK_LOW_LAYER_MAX TRUNK_LOW_LAYER_GRT \
+            CTS_GATE_CELL CTS_GATE_SPLIT CTS_GROUP_RADIUS CTS_FREE_GROUP CTS_BRANCH_SPACING CTS_SKEW_GOAL CTS_TRIM_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_REACH CTS_RF_RADIUS CTS_CLOCK_SLEW CTS_LATEST_GOAL CTS_SKEW_GOAL_ROUTE CTS_SLEW_GOAL CTS_OFFSET_GOAL HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET SETUP_REPAIR_PASSES HOLD_MARGIN HOLD_BUFFER_PERCENT \
             ROUTE_ADJUSTMENT DIODE_CELL FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_HCLK_EARLY ECO_CLOCK_SLEW HCLK_TUNE_CELLS
 export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR SRAM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL \
        LIB_FAST LAYER_RC RC_RULES_SLOW RC_RULES_TYPICAL RC_RULES_FAST \
@@ -95,18 +95,19 @@ timing: place
 
 # Clock trees, with timing repaired after them at the slow and fast corners
 cts: place
-	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FUNC_SDC) \
+	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/cts.tcl flow/clock_slew.tcl $(FLOW_DIR)/3_place.odb $(FUNC_SDC) \
 	  -- $(OPENROAD) flow/cts.tcl
 	@sed 's/^/[cts] /' $(FLOW_DIR)/4_cts_clocks.rpt
+	@tclsh flow/cts_goals.tcl $(FLOW_DIR)/4_cts_clocks.rpt
 
 # Routing stages
 global_route: cts
-	@$(STAGE) global_route $(FLOW_DIR)/5_1_global_route.odb flow/load.tcl flow/global_route.tcl $(FLOW_DIR)/4_cts.odb \
+	@$(STAGE) global_route $(FLOW_DIR)/5_1_global_route.odb flow/load.tcl flow/global_route.tcl flow/trunk_check.tcl $(FLOW_DIR)/4_cts.odb \
 	  $(FUNC_SDC) -- $(OPENROAD) flow/global_route.tcl
 	@grep -E '^Total +[0-9]|^worst slack|^tns' $(FLOW_DIR)/5_1_global_route.log | sed 's/^/[global_route] /'
 
 detail_route: global_route
-	@$(STAGE) detail_route $(FLOW_DIR)/5_2_route.odb flow/load.tcl flow/detail_route.tcl $(FLOW_DIR)/5_1_global_route.odb \
+	@$(STAGE) detail_route $(FLOW_DIR)/5_2_route.odb flow/load.tcl flow/detail_route.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_1_global_route.odb \
 	  -- $(OPENROAD) flow/detail_route.tcl
 	@grep -E 'Number of violations|antenna violations' $(FLOW_DIR)/5_2_route.log | tail -2 | sed 's/^/[detail_route] /'
 
@@ -118,7 +119,7 @@ eco: detail_route
 	    $(STAGE) route_spef_$$corner $(FLOW_DIR)/5_2_route.$$corner.spef flow/load.tcl flow/extract.tcl \
 	    $(FLOW_DIR)/5_2_route.odb $$rules -- $(OPENROAD) flow/extract.tcl || exit 1; \
 	done
-	@$(STAGE) eco $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl flow/npc_pairs.txt $(FLOW_DIR)/5_2_route.odb \
+	@$(STAGE) eco $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl flow/trunk_check.tcl flow/npc_pairs.txt $(FLOW_DIR)/5_2_route.odb \
 	  $(FLOW_DIR)/5_2_route.slow.spef $(FLOW_DIR)/5_2_route.fast.spef $(FUNC_SDC) -- $(OPENROAD) flow/eco.tcl
 	@grep -E '^\[eco\]' $(FLOW_DIR)/5_3_eco.log
 
@@ -167,6 +168,7 @@ models: | $(FLOW_DIR)
 
 # Own sign-off checks
 include scripts/checks.mk
+include scripts/mutants.mk
 
 # Hand-off views
 include flow/handoff.mk
@@ -176,7 +178,7 @@ include flow/handoff.mk
 signoff: flow
 	@status=0; \
 	signoff run signoff/ncm.toml || status=1; \
-	for check in clock-report hold-share scan-shift xprop; do \
+	for check in clock-report hold-share scan-shift xprop mutant-proof; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

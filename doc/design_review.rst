@@ -7,7 +7,9 @@ changed where a fix is given, and the rules that came out of it are stated in
 the specification. Findings R10 to R14 come from a second review of the
 changed plan. Findings R15 to R19 come from a review of the redesigned clock
 trees (the section "Clock trees" of the specification) made with the
-requirements and the specification alone. A testbench run is named by its
+requirements and the specification alone. Findings R20 to R24 come from a
+review of the trunk of release 1.1, worked on the clock-stage database of
+run 12 with placement estimates. A testbench run is named by its
 ``+test`` argument, and a sign-off check by its name in ``signoff run``.
 
 .. list-table::
@@ -221,3 +223,53 @@ requirements and the specification alone. A testbench run is named by its
        macro's own clock net.
      - Gate-level runs of the bench on the final netlist (sign-off
        ``gatesim``)
+   * - R20
+     - The clock stage's database passed to global routing put 552 um of
+       core_clk_pin_net on met2 after antenna repair, although
+       ``check_antennas`` found no violation on that net and every trunk
+       input had a diode. Legalizing the repair's diodes moved the pin
+       buffer by 0.9 um, and the router then laid the net again without
+       its clock layers. The same fault cost 0.6 ns at ss in release 1.0.
+     - High
+     - The global routing stage holds the pin buffers, trunk repeaters,
+       tap drivers and their diodes FIRM, and the routing stages stop when
+       a trunk, tap or clock pin net has more than 40 um on met1 and met2
+       after detailed routing (150 um in whole routing cells after global
+       routing).
+     - Routing stages of run 12 (layer lengths in their logs)
+   * - R21
+     - With hclk late at the crossing and a clkbuf_2 as the last delay
+       cell, the post-route repair could only swap it for a clkbuf_4,
+       which is 0.023 ns slower in that place, and then stopped. One fine
+       cell adds 0.16 to 0.22 ns, a wider step than the 0.15 ns window.
+     - Medium
+     - A late fine cell is taken out instead, and the repair prints a FAIL
+       line when the offset ends beyond 0.2 ns.
+     - ECO stage of run 12, own clock report (offset at every corner and
+       mode)
+   * - R22
+     - The clock stage wrote a database whose worst register clock pin saw
+       0.211 ns at ss, over the 0.20 ns goal for routing, and nothing
+       stopped it.
+     - Medium
+     - The clock stage splits leaf nets over 0.18 ns at ss on estimates, and
+       ``make cts`` stops when its report misses the latest-register,
+       skew, slew or offset goal (``flow/cts_goals.tcl``).
+     - Clock stage of run 12 (``[cts] clock tree meets its goals``)
+   * - R23
+     - The hclk and rf_clk pin nets run about 1 mm and 1.3 mm to their root
+       buffers and have no diodes, and the first global route put 814 um
+       of hclk_pin_net on met1 and met2.
+     - Medium
+     - The layer check of the routing stages covers both pin nets. Diodes
+       were not added, because the nets were not found to break an
+       antenna rule after repair.
+     - Routing stages of run 12
+   * - R24
+     - The clocking section gave the rf_clk insertion as about 1.8 ns
+       (1.40 to 1.55 ns at the clock stage), two to four stubs on a trunk
+       node (five tap drivers on the first repeater's net) and branch runs
+       of at most 300 um (up to 381 um).
+     - Low
+     - The section was corrected to the built tree.
+     - Clock stage of run 12

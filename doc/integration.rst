@@ -170,8 +170,9 @@ low, no port accepts a transfer for the logic behind it.
      - Shortest low time
      - While low
    * - ``core_rst_n``
-     - Any time. It is synchronized inside into core_clk and rf_clk.
-     - 160 ns
+     - Any time while rf_clk runs. It is synchronized inside into core_clk
+       and rf_clk.
+     - 160 ns, counted from the first rising edge of rf_clk
      - ``l1_valid`` and ``seq_*`` low, samples dropped, AHB transfers to
        core registers end with ERROR
    * - ``hresetn``
@@ -179,6 +180,14 @@ low, no port accepts a transfer for the logic behind it.
      - 4 hclk cycles (106.7 ns)
      - No AHB transfer is taken, the BA list and configuration return to
        their reset values, and the scheduler stops and idles
+
+The radio may stop rf_clk while it sleeps. If rf_clk is stopped when
+``core_rst_n`` falls, you must keep ``core_rst_n`` low until rf_clk runs
+again and for at least 160 ns after its first rising edge. The sample FIFO's
+words and Gray write pointer are cleared only by rf_clk edges, and a release
+while rf_clk is still stopped lets RXLEV read samples from before the reset,
+or leaves the FIFO full until the next core reset (specification, Resets,
+"Core reset with rf_clk stopped").
 
 An AHB transfer in the first cycle after ``hresetn`` rises is accepted. The
 two resets may be released in either order. The specification (Resets)

@@ -1,4 +1,4 @@
-# Clock-pin slew repair for the post-route ECO
+# Clock-pin slew repair
 #
 # The specification limits the slew at every register and SRAM clock pin to 150 ps at tt, which is about 0.23 ns at
 # ss (the ratio of the two corners' slews at the clock pins is 1.40 to 1.66 on the routed block). A leaf net of the

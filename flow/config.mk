@@ -43,6 +43,8 @@ SITE        = unithd
 # Macro placement
 MACRO_CHANNEL = 60
 MACRO_HALO    = 10
+# Rows start this many um inside the east core edge
+MACRO_EAST_GAP = 0
 MACROS_NORTH  = u_cap0 u_cap1 u_eqs u_soft
 MACROS_SOUTH  = u_cap2 u_cap3 u_decs u_hist
 
@@ -74,14 +76,26 @@ MAX_ROUTE_LAYER = met4
 
 # Clock trees
 MIN_CLOCK_LAYER     = met3
+# Clock wire estimates of the clock stage in kohm and pF per um, fitted to the extraction of a routed database at ss
+CLOCK_WIRE_R        = 2.32e-4
+CLOCK_WIRE_C        = 2.05e-4
 TRUNK_BUFFER        = sky130_fd_sc_hd__clkbuf_16
-TRUNK_SPACING       = 2000
+# Repeaters along the core_clk trunk in um, and tap drivers each serving the branches within TAP_SPAN um, at most
+# TAP_BRANCHES of them
+TRUNK_SPACING       = 1300
+TAP_SPAN            = 400
+TAP_BRANCHES        = 8
+TAP_MIN_BRANCHES    = 3
+# Wire of a trunk, tap or clock pin net on met1 and met2 beyond this many um fails the routing stages; global routing
+# counts pin access in whole routing cells of 6.9 um
+TRUNK_LOW_LAYER_MAX = 40
+TRUNK_LOW_LAYER_GRT = 150
 # Clock gates take the strongest drive and are cloned above this many registers or this radius in um, and the free
 # core_clk registers are split into groups of about this many
 CTS_GATE_CELL       = sky130_fd_sc_hd__sdlclkp_4
 CTS_FREE_GROUP      = 150
-CTS_GATE_SPLIT      = 300
-CTS_GROUP_RADIUS    = 400
+CTS_GATE_SPLIT      = 200
+CTS_GROUP_RADIUS    = 300
 # Branch runs longer than this in um get a repeater, and early branches get stages of the trim buffer until they
 # are within the skew goal of the latest register
 CTS_BRANCH_SPACING  = 500
@@ -90,8 +104,20 @@ CTS_TRIM_BUFFER     = sky130_fd_sc_hd__clkbuf_2
 CTS_ROOT_BUFFER     = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS         = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # Leaf clusters of the tree builder, in registers and um
-CTS_CLUSTER_SIZE    = 20
-CTS_CLUSTER_DIAMETER = 60
+CTS_CLUSTER_SIZE    = 30
+CTS_CLUSTER_DIAMETER = 80
+# Leaf nets whose registers see more than this many ns at ss on placement estimates are split in two
+CTS_CLOCK_SLEW      = 0.18
+# Goals at ss on the clock stage's estimates without derates, which its report must meet before routing: latest core_clk
+# register, core_clk skew and worst register clock-pin slew in ns, and the hclk offset at the crossing
+CTS_LATEST_GOAL     = 3.75
+CTS_SKEW_GOAL_ROUTE = 0.6
+CTS_SLEW_GOAL       = 0.20
+CTS_OFFSET_GOAL     = 0.1
+# rf_clk registers are grouped within this radius in um, each group under a root buffer of its own
+CTS_RF_RADIUS       = 150
+# Registers farther than this many um from their leaf buffer get a clone of it
+CTS_LEAF_REACH      = 150
 # hclk is delayed by coarse cells down to an offset of 0.6 ns from core_clk at the crossing, then by fine ones to 0.1 ns
 HCLK_DELAY_CELL     = sky130_fd_sc_hd__clkdlybuf4s50_2
 HCLK_FINE_CELL      = sky130_fd_sc_hd__clkbuf_2

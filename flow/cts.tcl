@@ -4,6 +4,7 @@ source flow/load.tcl
 open_stage 3_place
 read_sdc $::env(FUNC_SDC)
 source $::env(LAYER_RC)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_R) -capacitance $::env(CLOCK_WIRE_C)
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTE_LAYER)
 
 set block [ord::get_db_block]
@@ -189,6 +190,25 @@ foreach iterm $pins {
   $iterm connect $root
 }
 
+# Give each group of rf_clk registers a root buffer at its centre
+# The tree builder moves the driver of each net that it is given to the root of its tree, and a pin buffer moved so
+# leaves a long port net, so the pin buffers' own nets are built by hand. The rf_clk registers stand in clumps
+# hundreds of um apart, which the tree builder's clusters mixed on long leaves.
+set rf_sinks [lmap iterm [[dict get $pin_nets rf_clk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set rf_roots {}
+set group 0
+foreach entry [spatial_groups $rf_sinks $::env(CTS_FREE_GROUP) $::env(CTS_RF_RADIUS)] {
+  lassign $entry pins x y
+  set root [add_buffer rf_clk_root_$group [dict get $pin_nets rf_clk] $x $y]
+  lappend rf_roots rf_clk_root_$group
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  puts [format "rf_clk group %d: %d registers at (%.0f, %.0f)" $group [llength $pins] [microns $x] [microns $y]]
+  incr group
+}
+
 # Collect the core_clk branches: each clock gate, and the free registers in spatial groups
 # A gate is given the strongest drive and moved to the centre of its registers. A gate with more registers than
 # CTS_GATE_SPLIT, or spread wider than CTS_GROUP_RADIUS, is cloned, each copy with its own enable pins and its own
@@ -231,35 +251,95 @@ foreach entry [spatial_groups $free $::env(CTS_FREE_GROUP) $::env(CTS_GROUP_RADI
   incr group
 }
 
-# Run the trunk as a spine along the band, from the pin buffer north to the spine's row and then east past the last branch
-# The row is the median height of the branches. Repeaters stand TRUNK_SPACING apart along the whole path. A longer
-# stage costs less per millimetre at ss, and the slew at the end of a stage sets the spacing.
-set hand_cells [list core_clk_pin hclk_pin rf_clk_pin hclk_free_root]
+# Run the trunk as a spine along the band, from the pin buffer north to the spine's row and then east
+# The trunk carries only its repeaters and a few tap drivers, so that its edge stays sharp at every node. The row is
+# the median height of the branches, and the pin buffer drives the first repeater alone.
+set hand_cells [concat core_clk_pin hclk_pin rf_clk_pin hclk_free_root $rf_roots]
 lassign [centre [[$block findInst core_clk_pin] getBBox]] start_x start_y
-set xs [lmap {name branch} $branches {lindex $branch 1}]
 set ys [lsort -integer [lmap {name branch} $branches {lindex $branch 2}]]
 set spine_y [lindex $ys [expr {[llength $ys] / 2}]]
 set leg [expr {abs($spine_y - $start_y)}]
-set length [expr {$leg + [tcl::mathfunc::max {*}$xs] - $start_x}]
-set spacing [expr {round($::env(TRUNK_SPACING) * $dbu)}]
-set segments [list [list 0 [dict get $pin_nets core_clk]]]
-for {set travelled $spacing} {$travelled < $length} {incr travelled $spacing} {
-  if {$travelled <= $leg} {
-    set x $start_x
-    set y [expr {$start_y + ($spine_y > $start_y ? 1 : -1) * $travelled}]
-  } else {
-    set x [expr {$start_x + $travelled - $leg}]
-    set y $spine_y
+proc spine_point {travelled} {
+  if {$travelled <= $::leg} {
+    return [list $::start_x [expr {$::start_y + ($::spine_y > $::start_y ? 1 : -1) * $travelled}]]
   }
-  set index [llength $segments]
-  set net [add_buffer core_clk_trunk_$index [lindex $segments end 1] $x $y]
-  lappend hand_cells core_clk_trunk_$index
-  lappend segments [list $travelled $net]
+  return [list [expr {$::start_x + $travelled - $::leg}] $::spine_y]
 }
-puts [format "core_clk trunk: %.0f um from (%.0f, %.0f) along y = %.0f um with %d repeaters" [microns $length] \
-  [microns $start_x] [microns $start_y] [microns $spine_y] [expr {[llength $segments] - 1}]]
 
-# Tap each branch off the trunk segment that passes it, with a buffer of its own on the spine
+# Give each input on the trunk a diode beside it, so that antenna repair never reroutes a trunk net
+set diode_master [$database findMaster $::env(DIODE_CELL)]
+proc add_diode {name net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  [$diode findITerm DIODE] connect $net
+  $diode setLocation [expr {$x - round(3 * $::dbu)}] $y
+  $diode setPlacementStatus PLACED
+  lappend ::hand_cells $name
+}
+
+# Group the branches into taps along the spine, each within TAP_SPAN and of at most TAP_BRANCHES
+set span [expr {round($::env(TAP_SPAN) * $dbu)}]
+set taps {}
+set members {}
+foreach {name x} [lsort -integer -stride 2 -index 1 [concat {*}[lmap {name branch} $branches {list $name [lindex $branch 1]}]]] {
+  if {[llength $members] && ($x - [lindex $members 0 1] > $span || [llength $members] >= max(1, $::env(TAP_BRANCHES)))} {
+    lappend taps $members
+    set members {}
+  }
+  lappend members [list $name $x]
+}
+lappend taps $members
+
+# Place the repeaters TRUNK_SPACING apart up to the farthest tap
+set tap_places [lmap members $taps {
+  set low [lindex $members 0 1]
+  set high [lindex $members end 1]
+  expr {$leg + max(0, ($low + $high) / 2 - $start_x)}
+}]
+set length [tcl::mathfunc::max {*}$tap_places]
+set spacing [expr {round($::env(TRUNK_SPACING) * $dbu)}]
+set repeaters {}
+set net [dict get $pin_nets core_clk]
+for {set travelled $spacing} {$travelled < $length || [llength $repeaters] == 0} {incr travelled $spacing} {
+  set index [expr {[llength $repeaters] + 1}]
+  lassign [spine_point $travelled] x y
+  set net [add_buffer core_clk_trunk_$index $net $x $y]
+  add_diode core_clk_trunk_${index}_diode [[[$block findInst core_clk_trunk_$index] findITerm A] getNet] $x $y
+  lappend hand_cells core_clk_trunk_$index
+  lappend repeaters [list $travelled $net]
+}
+puts [format "core_clk trunk: %.0f um from (%.0f, %.0f) along y = %.0f um, %d repeaters, %d taps" [microns $length] \
+  [microns $start_x] [microns $start_y] [microns $spine_y] [llength $repeaters] [llength $taps]]
+
+# Hang each tap driver on the last trunk node before it
+# A tap of fewer than TAP_MIN_BRANCHES branches gets no driver, and its branches hang on the trunk node itself.
+set tap_nets {}
+set index 0
+foreach members $taps along $tap_places {
+  set trunk [dict get $pin_nets core_clk]
+  foreach repeater $repeaters {
+    if {[lindex $repeater 0] <= $along} {
+      set trunk [lindex $repeater 1]
+    }
+  }
+  if {$::env(TAP_BRANCHES) == 0 || [llength $members] < $::env(TAP_MIN_BRANCHES)} {
+    foreach member $members {
+      dict set tap_nets [lindex $member 0] $trunk
+    }
+    continue
+  }
+  lassign [spine_point $along] x y
+  set tap_net [add_buffer core_clk_tap_$index $trunk $x $y]
+  add_diode core_clk_tap_${index}_diode $trunk $x $y
+  lappend hand_cells core_clk_tap_$index
+  foreach member $members {
+    dict set tap_nets [lindex $member 0] $tap_net
+  }
+  puts [format "tap core_clk_tap_%-3d at %.0f um along the trunk on %s, %d branches from x = %.0f to %.0f um" $index \
+    [microns $along] [$trunk getName] [llength $members] [microns [lindex $members 0 1]] [microns [lindex $members end 1]]]
+  incr index
+}
+
+# Give each branch a buffer of its own on the spine, driven by its tap
 # The branch buffer drives the run across the band to the branch's clock gate, which stands at the centre of its
 # registers. A group of free registers gets a root buffer there in place of a gate, so that every branch has the same
 # stages. A run longer than CTS_BRANCH_SPACING gets a repeater half way.
@@ -267,14 +347,8 @@ set leaf_nets {}
 set branch_spacing [expr {round($::env(CTS_BRANCH_SPACING) * $dbu)}]
 dict for {name branch} $branches {
   lassign $branch target x y count
-  set along [expr {$leg + max(0, $x - $start_x)}]
-  set trunk [lindex $segments 0 1]
-  foreach segment $segments {
-    if {[lindex $segment 0] <= $along} {
-      set trunk [lindex $segment 1]
-    }
-  }
-  set net [add_buffer ${name}_branch $trunk $x $spine_y]
+  set net [add_buffer ${name}_branch [dict get $tap_nets $name] $x $spine_y]
+  add_diode ${name}_branch_diode [dict get $tap_nets $name] $x $spine_y
   lappend hand_cells ${name}_branch
   set distance [expr {abs($y - $spine_y)}]
   if {$distance > $branch_spacing} {
@@ -297,8 +371,7 @@ dict for {name branch} $branches {
     $target connect $net
     lappend leaf_nets [[[$target getInst] findITerm GCLK] getNet]
   }
-  puts [format "branch %-32s %5d sinks at (%.0f, %.0f), tapped %.0f um along the trunk" $name $count [microns $x] \
-    [microns $y] [microns $along]]
+  puts [format "branch %-32s %5d sinks at (%.0f, %.0f)" $name $count [microns $x] [microns $y]]
 }
 
 # Legalize the hand-placed cells before the tree builder reads their places
@@ -308,12 +381,45 @@ detailed_placement
 # Build the trees below the branches, and the hclk and rf_clk trees from their pin buffers
 set tree_nets $leaf_nets
 foreach port {hclk rf_clk} {
-  set tree_nets [concat $tree_nets [clock_nets [dict get $pin_nets $port]]]
+  set tree_nets [concat $tree_nets [lrange [clock_nets [dict get $pin_nets $port]] 1 end]]
 }
 puts "building trees on [llength $tree_nets] clock nets"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
+
+# Give the far sinks of a leaf net a clone of its buffer at their centre
+# The tree builder's clusters can leave a register that stands apart from the rest, such as a synchronizer beside
+# its source, on a leaf whose buffer is far away, and its clock pin then sees a slow edge.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match *__*df* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CTS_LEAF_REACH) * $dbu} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {![llength $far] || ![llength $near]} continue
+  lassign [lindex [spatial_groups $far [llength $far] 1e9] 0] pins x y
+  set clone [add_buffer [[$driver getInst] getName]_far [[[$driver getInst] findITerm A] getNet] $x $y [[$driver getInst] getMaster]]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $clone
+  }
+  puts [format "leaf %s: %d of %d registers beyond %s um moved to a clone at (%.0f, %.0f)" [$net getName] [llength $far] \
+    [expr {[llength $far] + [llength $near]}] $::env(CTS_LEAF_REACH) [microns $x] [microns $y]]
+  incr split
+}
+puts "$split leaf nets split"
 
 # Hang each SRAM clock pin on a buffer of its own beside the pin, driven like the nearest leaf of its own clock's tree
 # The SRAM clock pin is a large load, and on a shared leaf it made that leaf the latest in the tree. A macro behind a
@@ -363,6 +469,24 @@ foreach inst [dict keys $macro_clocks] {
 
 # Legalize the tree builder's buffers, so that the arrivals below are those of the final places
 detailed_placement
+
+# Split the leaf nets whose registers see more than CTS_CLOCK_SLEW at ss, as the post-route repair does, and
+# legalize the clones
+# Placement estimates read the leaves about 10% lighter than extraction, so the limit here stays below the post-route one.
+source flow/clock_slew.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_timing_derate
+estimate_parasitics -placement
+set clones {}
+dict for {net slew} [slow_clock_nets $::env(CTS_CLOCK_SLEW)] {
+  set made [split_clock_net $net 2]
+  puts [format "clock net %s at %.3f ns split, clones %s" [$net getName] $slew [lmap clone $made {$clone getName}]]
+  set clones [concat $clones $made]
+}
+if {[llength $clones]} {
+  detailed_placement
+}
 
 # Time the trees as built
 set ::clock_tree_built 1
@@ -447,6 +571,18 @@ dict for {buffer pins} $branch_sinks {
   }
 }
 puts [format "latest core_clk sink %s at %.3f ns" $latest_pin $latest]
+
+# Stop a trial of the tree here, with the latest register's clock path and the trunk's nodes
+if {[info exists ::env(CTS_TRIAL)]} {
+  report_checks -path_delay max -from [get_pins $latest_pin] -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  set trunk_cells [get_cells {core_clk_pin core_clk_trunk_* core_clk_tap_*} -filter "ref_name=~*clkbuf*"]
+  foreach inst [lsort -dictionary [lmap cell $trunk_cells {get_full_name $cell}]] {
+    set output [get_pins $inst/X]
+    puts [format "trunk node %-20s arrival %.3f ns, slew %.3f ns" $inst [get_property $output arrival_max_rise] [get_property $output slew_max_rise]]
+  }
+  write_db $::env(CTS_TRIAL)
+  exit
+}
 set goal [expr {$latest - $::env(CTS_SKEW_GOAL)}]
 set trim_master [$database findMaster $::env(CTS_TRIM_BUFFER)]
 dict for {buffer pins} $branch_sinks {
@@ -518,8 +654,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report insertion and skew of each clock at the slow corner, SRAM clock pins included
+# Report insertion and skew of each clock at the slow corner, SRAM clock pins included, without derates as the own
+# clock report reads them
 read_sdc $::env(FUNC_SDC)
+unset_timing_derate
 estimate_parasitics -placement
 set report [open $flow_dir/4_cts_clocks.rpt w]
 foreach clock {core_clk hclk rf_clk} {
@@ -563,6 +701,16 @@ foreach inst [dict keys $macro_clocks] {
   puts $line
   puts $report $line
 }
+set worst 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $worst} {
+    set worst [get_property $pin slew_max]
+    set worst_pin [get_full_name $pin]
+  }
+}
+set line [format "clock pins worst slew %.3f ns at %s" $worst $worst_pin]
+puts $line
+puts $report $line
 set core_mean [lindex [clock_arrival $core_pins] 1]
 set hclk_mean [lindex [clock_arrival $hclk_pins] 1]
 set line [format "crossing  core_clk %.3f ns, hclk %.3f ns at %d and %d registers, offset %.3f ns, %d delay cells" \

@@ -11,3 +11,7 @@ detailed_route -output_drc $flow_dir/5_2_route_drc.rpt -droute_end_iter 64 -verb
 check_antennas
 
 save_stage 5_2_route
+
+# Keep the trunk on its clock layers
+source flow/trunk_check.tcl
+check_trunk_layers -detailed_route $::env(TRUNK_LOW_LAYER_MAX)

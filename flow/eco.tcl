@@ -75,10 +75,9 @@ proc crossing_pins {} {
 # Route, clearing the wires that the router refuses before trying again
 # An ECO route can stop with DRT-1231 (no pin access) on a cell that was not touched, or with DRT-1010 on the existing
 # wire of an untouched net, whose via and pin extension it reads as one diagonal segment. Rerouting those nets clears it.
-# The router's own count of markers at the end of a route is printed and not acted on. In run 10 it ended every
-# ECO route with 475 markers (shorts between neighbouring tracks) that stayed through 64 iterations and came back
-# after the nets in them were cleared and routed again, while sign-off's DRC deck and LVS on the streamed layout
-# found no short and no metal spacing error. The layout is judged by those.
+# The router keeps its own copy of the design for the whole session, and a stopped route leaves its markers in it.
+# Every later route would start with them and report them again at its end, so the copy is read afresh from the
+# database (pin_access does that) before the next attempt.
 proc drc_markers {report} {
   set count 0
   set file [open $report]
@@ -93,7 +92,11 @@ proc drc_markers {report} {
 proc route_touched {report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-      progress "detailed_route ended with [drc_markers $report] markers of its own"
+      set markers [drc_markers $report]
+      progress "detailed_route ended with $markers markers of its own"
+      if {$markers > 0} {
+        puts "\[eco\] FAIL: detailed_route left $markers markers, listed in $report"
+      }
       return
     }
     set nets {}
@@ -124,6 +127,9 @@ proc route_touched {report} {
     if {$cleared == 0} {
       error $message
     }
+
+    # Reload the router's copy of the design
+    pin_access
   }
   error "detailed_route failed after four attempts"
 }
@@ -157,7 +163,9 @@ unset_timing_derate
 
 # Take a delay stage out of a branch that extraction shows later than the latest undelayed branch
 # The clock stage delays early branches on placement estimates. Where extraction puts such a branch past the latest
-# branch that has no stages, its last stage is removed, which shortens the insertion delay without adding skew.
+# branch that has no stages, its last stage is removed, which shortens the insertion delay without adding skew. A
+# branch's first stage hangs on a trunk or tap net and stays, because a changed pin makes the router lay the whole
+# trunk net again, and one such reroute moved every register below it by up to 46 ps.
 proc branch_arrivals {} {
   set found {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -197,6 +205,11 @@ dict for {name time} $arrivals {
   }
   if {$last < 0} continue
   set stage [$block findInst ${name}_delay$last]
+  if {$last == 0} {
+    progress [format "branch %s at %.3f ns after the latest undelayed one at %.3f ns keeps its only stage, which hangs on the trunk" \
+      $name $time $latest_plain]
+    continue
+  }
   set output [[$stage findITerm X] getNet]
   set input [[$stage findITerm A] getNet]
   $stage setDoNotTouch 0
@@ -221,7 +234,8 @@ progress "$removed delay stages taken out"
 # The clock stage tunes it on placement estimates, which read the delay cells and the long core_clk trunk differently
 # from extraction. hclk is kept up to ECO_HCLK_EARLY ahead of core_clk and never behind it, because its own latest
 # registers then stay under the insertion limit. A delay cell is added ahead of the pin buffer while hclk is too early,
-# and the one that drives the pin buffer is swapped for a faster one while hclk is late. Only those cells and their
+# and the one that drives the pin buffer is taken out, if it is a fine cell, or else swapped for a faster one while hclk
+# is late. Only those cells and their
 # nets change.
 lassign [crossing_pins] hclk_pins core_pins
 proc hclk_offset {} {
@@ -248,10 +262,26 @@ for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_
     $cell setPlacementStatus PLACED
     $cell setDoNotTouch 1
   } elseif {$driver ne "NULL" && [string match hclk_delay_* [[$driver getInst] getName]]} {
+    # Take out a fine cell that drives the pin buffer, because clkbuf_4 there is slower than clkbuf_2, and step only a
+    # coarse one down the ladder
     set cell [$driver getInst]
     set ladder $::env(HCLK_TUNE_CELLS)
     set index [lsearch -exact $ladder [[$cell getMaster] getName]]
-    if {$index + 1 >= [llength $ladder]} break
+    if {[[$cell getMaster] getName] eq $::env(HCLK_FINE_CELL)} {
+      set feed [[$cell findITerm A] getNet]
+      set output [[$cell findITerm X] getNet]
+      $hclk_root setDoNotTouch 0
+      $input disconnect
+      $input connect $feed
+      $hclk_root setDoNotTouch 1
+      $cell setDoNotTouch 0
+      set name [$cell getName]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      progress [format "hclk offset %.3f ns at ss after $name was taken out" [hclk_offset]]
+      break
+    }
+    if {$index < 0 || $index + 1 >= [llength $ladder]} break
     $cell setDoNotTouch 0
     $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
     $cell setDoNotTouch 1
@@ -259,6 +289,11 @@ for {set step 0} {$step < 8 && ([hclk_offset] > $::env(ECO_HCLK_EARLY) || [hclk_
     break
   }
   progress [format "hclk offset %.3f ns at ss after [$cell getName] became [[$cell getMaster] getName]" [hclk_offset]]
+}
+
+# Flag an offset that the own clock report would fail, since a fine cell is a wider step than ECO_HCLK_EARLY
+if {abs([hclk_offset]) > 0.2} {
+  puts [format "\[eco\] FAIL: hclk offset %.3f ns at ss after retuning, beyond 0.2 ns" [hclk_offset]]
 }
 
 # Split the leaf nets of the clock trees whose sinks see too slow an edge
@@ -431,3 +466,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Keep the trunk on its clock layers
+source flow/trunk_check.tcl
+check_trunk_layers -detailed_route $::env(TRUNK_LOW_LAYER_MAX)

@@ -13,6 +13,15 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Hold the trunk's cells in place
+# Legalizing the diodes of antenna repair moved the core_clk pin buffer by 0.9 um, and the router then laid its net
+# again on met2 without its clock layers.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(core_clk_pin|hclk_pin|rf_clk_pin|core_clk_trunk_[0-9]+|core_clk_tap_[0-9]+)(_diode)?$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
 
@@ -43,3 +52,7 @@ report_design_area
 
 save_stage 5_1_global_route
 write_guides $flow_dir/5_1_global_route.guide
+
+# Keep the trunk on its clock layers
+source flow/trunk_check.tcl
+check_trunk_layers -global_route $::env(TRUNK_LOW_LAYER_GRT)

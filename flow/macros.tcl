@@ -24,10 +24,10 @@ proc find_macro {leaf} {
   return [lindex $found 0]
 }
 
-# Place one row from the east core edge westward
+# Place one row westward from MACRO_EAST_GAP inside the east core edge
 proc place_row {leaves orient y_edge} {
-  upvar block block channel channel grid grid core core
-  set x [$core xMax]
+  upvar block block channel channel grid grid core core dbu dbu
+  set x [expr {[$core xMax] - round($::env(MACRO_EAST_GAP) * $dbu)}]
   set placed {}
   foreach leaf $leaves {
     set inst [find_macro $leaf]

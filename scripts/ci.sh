@@ -25,6 +25,7 @@ step() {
 step models make models
 step unit bash tests/unit/run.sh
 step signoff make signoff-ci
+step mutant-proof make mutant-proof
 step flow make place
 step early make signoff-early
 step floorplan make check-floorplan

@@ -50,6 +50,10 @@ if {$spef ne ""} {
   puts "\[clock_report\] parasitics extracted, read from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  if {[info exists ::env(CLOCK_WIRE_R)] && [info exists ::env(CLOCK_WIRE_C)]} {
+    set_wire_rc -clock -resistance $::env(CLOCK_WIRE_R) -capacitance $::env(CLOCK_WIRE_C)
+    puts "\[clock_report\] clock wire estimated at $::env(CLOCK_WIRE_R) kohm and $::env(CLOCK_WIRE_C) pF per um, as in the clock stage"
+  }
   estimate_parasitics -placement
   puts "\[clock_report\] parasitics ESTIMATED from placement because no SPEF was given; not valid for sign-off"
 }

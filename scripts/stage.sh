@@ -43,8 +43,12 @@ if [[ -f $output && -f $stamp && $(cat "$stamp") == "$digest" ]]; then
   exit 0
 fi
 
-# Run the stage and keep its log
-log=${output%.*}.log
+# Run the stage and keep its log, named after a database output or else after the whole output name
+if [[ $output == *.odb ]]; then
+  log=${output%.odb}.log
+else
+  log=$output.log
+fi
 rm -f "$stamp"
 echo "[$name] running, log $log"
 start=$(date +%s)

@@ -147,6 +147,7 @@ module ncm_tb;
   real   rf_delay;
   real   rf_stretch;
   real   release_delay;
+  logic  wake_late;
   int    rf_spacing;
   int    errors;
   longint cycle;
@@ -168,6 +169,7 @@ module ncm_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("rf_phase_ns=%f", rf_phase));
     void'($value$plusargs("hresetn_release_ns=%f", release_delay));
+    wake_late = $test$plusargs("wake_after_reset");
   end
 
   // Report a failed check
@@ -219,6 +221,9 @@ module ncm_tb;
     cycle = cycle + 1;
   end
 
+  // The radio stops rf_clk low while it sleeps
+  logic rf_asleep = 1'b0;
+
   initial begin
     rf_clk = 1'b0;
     #0.2;
@@ -227,6 +232,9 @@ module ncm_tb;
       #(rf_period / 2.0 + rf_stretch);
       rf_stretch = 0.0;
       rf_clk = ~rf_clk;
+      if (!rf_clk && rf_asleep) begin
+        wait (!rf_asleep);
+      end
     end
   end
 
@@ -1819,6 +1827,65 @@ module ncm_tb;
     $display("progress: %0d core-side reads during minimum resets", traffic_reads);
   endtask
 
+  // core_rst_n while the radio sleeps with rf_clk stopped, in a dwell or a capture
+  // A run with +wake_after_reset releases the reset before rf_clk restarts, which the specification rules out, and
+  // must fail here.
+  task automatic test_reset_rf_stopped();
+    int target;
+    int stop_at;
+    string traffic;
+    configure();
+    ahb_write(BA_ENTRY, 32'(arfcn_of(DEROTATION)));
+    ahb_write(BA_COUNT, 32'd1);
+    ahb_write(CTRL, 32'h3);
+
+    for (int round = 0; round < 4; round++) begin
+      // Stop rf_clk in a dwell window or in a capture at a varied phase
+      if (round % 2 == 0) begin
+        traffic = "a dwell";
+        stop_at = SETTLE + draw_range(1, 30);
+        wait (dwell_open && !dwell_capture && radio_k > stop_at);
+      end else begin
+        traffic = "a capture";
+        stop_at = draw_range(100, 2000);
+        wait (dwell_capture && radio_k > stop_at);
+      end
+      #(draw_range(0, 38461) / 1000.0);
+      rf_asleep = 1'b1;
+      @(negedge rf_clk);
+      $display("progress: rf_clk stopped in %s, round %0d", traffic, round);
+
+      // Assert the reset once the FIFO has drained, or while its last word still crosses
+      #(draw_range(0, 1500));
+      core_rst_n = 1'b0;
+      reset_epoch = reset_epoch + 1;
+      core_reset_model();
+      #(draw_range(0, 2000));
+
+      // Restart rf_clk and hold the reset for its minimum length after the first rf_clk edge
+      if (!wake_late) begin
+        rf_asleep = 1'b0;
+        @(posedge rf_clk);
+        #160;
+        core_rst_n = 1'b1;
+        $display("progress: core_rst_n released 160 ns after rf_clk restarted");
+      end else begin
+        #160;
+        core_rst_n = 1'b1;
+        #(draw_range(100, 3000));
+        rf_asleep = 1'b0;
+        $display("progress: rf_clk restarted after core_rst_n rose");
+      end
+
+      // The next dwell and capture must see only samples from after the restart
+      target = reports_seen + 1;
+      wait_until("a report after the sleep", 3.0e5, reports_seen, target);
+      target = reconf_results + 1;
+      wait_until("a reconfirmation after the sleep", 1.0e6, reconf_results, target);
+      check_sch_result();
+    end
+  endtask
+
   // R1: sweep the rf_clk phase and both ends of the input window
   task automatic test_rf_timing();
     int target;
@@ -2107,6 +2174,7 @@ module ncm_tb;
       "reset_core": test_reset_core();
       "reset_ahb":  test_reset_ahb();   // R3
       "reset_min":  test_reset_min();   // R4
+      "reset_rf_stopped": test_reset_rf_stopped();
       "rf_timing":  test_rf_timing();   // R1
       "derotation": test_derotation();  // R6
       "bcch":       test_bcch();

@@ -1,0 +1,8 @@
+// Initial-state marker
+module start_marker (
+  output first
+);
+
+  assign first = $initstate;
+
+endmodule

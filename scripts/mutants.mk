@@ -1,0 +1,29 @@
+# Equivalence proof of the surviving RXLEV mutant
+
+# The proof files name this folder, so it is fixed
+MUTANT_DIR = build/mutant_proof
+MUTANT_SBY = scripts/mutant_proof/rxlev_mutant.sby
+
+.PHONY: mutant-proof
+
+# Mutant 93 must be proved equal at the unit's ports, and the proof must fail on the load mutant.
+# SBY exits 0 on PASS and 2 on FAIL; a time-out, an unknown induction or an error is never accepted.
+mutant-proof:
+	@mkdir -p $(MUTANT_DIR)
+	@python3 scripts/mutant_proof/mutate.py hold rtl/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_hold.sv
+	@python3 scripts/mutant_proof/mutate.py load rtl/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_load.sv
+	@status=0; \
+	for task in hold_prove hold_cover load_prove; do \
+	  echo "[mutant-proof] running $$task"; \
+	  sby -f $(MUTANT_SBY) -d $(MUTANT_DIR)/$$task $$task > $(MUTANT_DIR)/$$task.log 2>&1; \
+	  code=$$?; \
+	  grep -E 'summary: +(failed|reached|successful)|DONE' $(MUTANT_DIR)/$$task.log | sed 's/^SBY *[0-9:]* */  /'; \
+	  case $$task:$$code in \
+	    hold_prove:0) echo "[mutant-proof] mutant 93 proved equal at the ports of ncm_rxlev" ;; \
+	    hold_cover:0) echo "[mutant-proof] the window count differs in a reachable state, so the proof is not vacuous" ;; \
+	    load_prove:2) echo "[mutant-proof] load mutant fails, as it must" ;; \
+	    *) echo "[mutant-proof] $$task ended with status $$code, not the expected result"; status=1 ;; \
+	  esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "[mutant-proof] PASS"; else echo "[mutant-proof] FAIL"; fi; \
+	exit $$status
