@@ -86,10 +86,10 @@ TRUNK_SPACING       = 1300
 TAP_SPAN            = 400
 TAP_BRANCHES        = 8
 TAP_MIN_BRANCHES    = 3
-# Wire of a trunk, tap or clock pin net on met1 and met2 beyond this many um fails the routing stages; global routing
-# counts pin access in whole routing cells of 6.9 um
-TRUNK_LOW_LAYER_MAX = 40
-TRUNK_LOW_LAYER_GRT = 150
+# Wire of a trunk, tap or clock pin net on met1 and met2 beyond this many um per pin of the net fails the routing
+# stages; global routing counts pin access in whole routing cells of 6.9 um
+TRUNK_LOW_LAYER_MAX = 20
+TRUNK_LOW_LAYER_GRT = 40
 # Clock gates take the strongest drive and are cloned above this many registers or this radius in um, and the free
 # core_clk registers are split into groups of about this many
 CTS_GATE_CELL       = sky130_fd_sc_hd__sdlclkp_4
