@@ -21,7 +21,7 @@ export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR S
 CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069|unconnected
 
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
-        cts global_route detail_route eco final gds image check-floorplan signoff-ci signoff-early ci clean
+        cts global_route detail_route eco eco2 final gds image check-floorplan signoff-ci signoff-early ci clean
 
 all: flow
 flow: gds image handoff
@@ -123,8 +123,15 @@ eco: detail_route
 	  $(FLOW_DIR)/5_2_route.slow.spef $(FLOW_DIR)/5_2_route.fast.spef $(FUNC_SDC) -- $(OPENROAD) flow/eco.tcl
 	@grep -E '^\[eco\]' $(FLOW_DIR)/5_3_eco.log
 
-final: eco
-	@$(STAGE) final $(FLOW_DIR)/6_final.odb flow/load.tcl flow/final.tcl $(FLOW_DIR)/5_3_eco.odb \
+# A second round of the same repair on the first round's extraction, for the nets that its routes made too long
+eco2: eco
+	@$(STAGE) eco2 $(FLOW_DIR)/5_4_eco.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl flow/trunk_check.tcl flow/npc_pairs.txt \
+	  $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.slow.spef $(FLOW_DIR)/5_3_eco.fast.spef $(FUNC_SDC) \
+	  -- env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl
+	@grep -E '^\[eco\]' $(FLOW_DIR)/5_4_eco.log
+
+final: eco2
+	@$(STAGE) final $(FLOW_DIR)/6_final.odb flow/load.tcl flow/final.tcl $(FLOW_DIR)/5_4_eco.odb \
 	  -- $(OPENROAD) flow/final.tcl
 
 # Stream the GDS from the kit's cell layouts and the SRAM layouts, with fill mapped to each metal's fill layer

@@ -103,57 +103,55 @@ gives the mean in a comment.
      - Latest (ns)
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.435
-     - 3.880
-     - 4.024
+     - 2.924
+     - 3.207
+     - 3.397
    * - ``core_clk``
      - tt_025C_1v80
-     - 1.910
-     - 2.159
-     - 2.260
+     - 1.618
+     - 1.794
+     - 1.906
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.239
-     - 1.399
-     - 1.466
+     - 1.076
+     - 1.185
+     - 1.262
    * - ``hclk``
      - ss_100C_1v60
-     - 3.552
-     - 3.732
-     - 3.826
+     - 2.874
+     - 2.951
+     - 3.000
    * - ``hclk``
      - tt_025C_1v80
-     - 1.975
-     - 2.072
-     - 2.124
+     - 1.611
+     - 1.651
+     - 1.678
    * - ``hclk``
      - ff_n40C_1v95
-     - 1.318
-     - 1.380
-     - 1.414
+     - 1.081
+     - 1.107
+     - 1.127
    * - ``rf_clk``
      - ss_100C_1v60
+     - 1.312
+     - 1.447
      - 1.456
-     - 1.524
-     - 1.602
    * - ``rf_clk``
      - tt_025C_1v80
-     - 0.832
-     - 0.875
-     - 0.925
+     - 0.747
+     - 0.828
+     - 0.833
    * - ``rf_clk``
      - ff_n40C_1v95
-     - 0.547
-     - 0.578
-     - 0.610
+     - 0.495
+     - 0.553
+     - 0.556
 
 The figures are those of the project's clock report on the extracted
-parasitics of the released database (run 10), without derates, with the
+parasitics of the released database (run 12), without derates, with the
 SRAM clock pins counted as core_clk sinks. The shift mode gives the same
-trees. The core_clk latest arrival at ss is 24 ps over the block's own
-limit of 4.0 ns, which matters only for the skew inside the block. The hclk
-crossing registers see hclk 0.091 ns before core_clk at ss, 0.040 ns before
-at tt and 0.010 ns after at ff.
+trees. The hclk crossing registers see hclk 0.144 ns before core_clk at ss,
+0.067 ns before at tt and 0.032 ns before at ff.
 
 Resets
 ------
@@ -326,11 +324,9 @@ The following was not run or checked when these notes were written:
 * There is no timing model of the shift mode. In the functional models the
   test ports have no arcs, because ``test_mode`` and ``scan_en`` are held at 0
   and ``scan_out`` is then constant.
-* The block's sign-off passed every check of the sign-off command on the
-  database of these views (run 10). One figure of the project's own clock
-  report is open: the core_clk insertion delay at ss is 4.024 ns against
-  the block's limit of 4.0 ns. The release record gives the state of the
-  views that you receive.
+* The release record (run 13) gives the sign-off state of the database of
+  these views. The release was built stage by stage from the committed
+  flow, not from a clean checkout.
 * The abstract was read back and compared with the routed database (outline,
   every pin, the supply feed points and the obstructions), but no top-level
   placement or routing has been tried with it.

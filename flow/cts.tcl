@@ -253,7 +253,7 @@ foreach entry [spatial_groups $free $::env(CTS_FREE_GROUP) $::env(CTS_GROUP_RADI
 
 # Run the trunk as a spine along the band, from the pin buffer north to the spine's row and then east
 # The trunk carries only its repeaters and a few tap drivers, so that its edge stays sharp at every node. The row is
-# the median height of the branches, and the pin buffer drives the first repeater alone.
+# the median height of the branches.
 set hand_cells [concat core_clk_pin hclk_pin rf_clk_pin hclk_free_root $rf_roots]
 lassign [centre [[$block findInst core_clk_pin] getBBox]] start_x start_y
 set ys [lsort -integer [lmap {name branch} $branches {lindex $branch 2}]]

@@ -1,7 +1,11 @@
 # Post-route ECO
 set corners {slow fast}
 source flow/load.tcl
-open_stage 5_2_route
+
+# Start from the routed database, or from a previous round of this repair
+set ::eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set ::eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+open_stage $::eco_input
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -20,7 +24,7 @@ proc progress {text} {
 # They are extracted in sessions of their own, because extraction rewrites the wires of the database, and the
 # router then refuses them as diagonal (DRT-1010).
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_2_route.$corner.spef
+  read_spef -corner $corner $flow_dir/$::eco_input.$corner.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set worst 0
@@ -100,7 +104,7 @@ proc route_touched {report} {
       return
     }
     set nets {}
-    set log [open $::flow_dir/5_3_eco.log]
+    set log [open $::flow_dir/$::eco_output.log]
     foreach line [split [read $log] "\n"] {
       if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
         set inst [$::block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
@@ -424,8 +428,8 @@ foreach name [dict keys $touched] {
 progress "[dict size $touched] nets touched, $cleared wires cleared"
 
 # Reroute the touched nets
-global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-route_touched $flow_dir/5_3_eco_drc.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/${::eco_output}_congestion.rpt
+route_touched $flow_dir/${::eco_output}_drc.rpt
 progress "rerouted"
 
 # Repair the antennas that the new routes break, three rounds at most
@@ -436,23 +440,23 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$violations == 0} break
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_antennas $::env(DIODE_CELL) -ratio_margin 10
-  route_touched $flow_dir/5_3_eco_drc_$round.rpt
+  route_touched $flow_dir/${::eco_output}_drc_$round.rpt
 }
-check_antennas -report_file $flow_dir/5_3_eco_antenna.rpt
+check_antennas -report_file $flow_dir/${::eco_output}_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
   puts "\[eco\] FAIL: [ant::antenna_violation_count] nets still break an antenna rule"
 }
 
-save_stage 5_3_eco
+save_stage $::eco_output
 
 # Time the result on fresh extraction, after the database is written
 define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {
   extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
-  write_spef $flow_dir/5_3_eco.$corner.spef
+  write_spef $flow_dir/$::eco_output.$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_3_eco.$corner.spef
+  read_spef -corner $corner $flow_dir/$::eco_output.$corner.spef
 }
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -244,3 +244,31 @@ path moved by -1.8 to +2.4 ps.
 The ECO stage therefore no longer takes out a branch's only delay stage,
 which hangs on a trunk or tap net, so it changes no pin of the trunk, and
 the trunk keeps the wires of the main route.
+
+Routing and the ECO
+-------------------
+
+Global routing ended without overflow, with setup at -0.18 ns and hold at
++0.14 ns on its own estimate. The detailed route ended with 0 markers. The
+first ECO round found hclk 0.017 ns late at the crossing and took out the
+last clkbuf_2 of the hclk delay (offset +0.169 ns at ss after it), replaced
+35 and2_0 cells, resized 31 cells, inserted 11 buffers and 2 hold buffers
+and 151 diodes, and its routes ended with 0 markers. Its own extraction
+then showed two nets that its routes had made too long::
+
+   output7092/A                            1.50    2.17   -0.67 (VIOLATED)
+   wire7559/X                              0.08    0.12   -0.04 (VIOLATED)
+
+and the whole sign-off run on that database failed ``electrical`` on those
+nets (9 pins over 1.5 ns, 2 over the capacitance limit), besides
+``rebuilt`` for the views of release 1.0. A second round of the same ECO
+(``make eco2``, the same script with ``ECO_INPUT=5_3_eco``) resized three
+cells on the first round's extraction, rerouted seven nets with 0 markers,
+and its extraction showed no slew or capacitance violation.
+
+Four stage stamps were written by hand instead of running the stages again,
+each after a change that leaves the stage's database as it was: global and
+detailed routing (the layer check counted per pin), the first ECO round
+(its stage names taken from the environment, with the old names as
+defaults) and the clock stage (a comment corrected). The check of the
+routing stages was rerun on their saved databases and passed.

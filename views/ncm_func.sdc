@@ -36,11 +36,11 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 # Port budgets from the mean clock arrival
 set_propagated_clock [all_clocks]
 # core_clk delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 3.880, 2.159 and 1.399 ns after the clock edge at the port at ss, tt and ff.
-set core [list -clock core_clk -reference_pin [get_pins {u_sync.ahead_q[754]$_DFFE_PP_/CLK}]]
+# corner. The mean arrival is 3.207, 1.794 and 1.185 ns after the clock edge at the port at ss, tt and ff.
+set core [list -clock core_clk -reference_pin [get_pins {u_sync.level_1[17]$_DFF_P_/CLK}]]
 # hclk delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 3.732, 2.072 and 1.380 ns after the clock edge at the port at ss, tt and ff.
-set ahb [list -clock hclk -reference_pin [get_pins {ba_arfcn[62]$_SDFFCE_PN0P_/CLK}]]
+# corner. The mean arrival is 2.951, 1.651 and 1.107 ns after the clock edge at the port at ss, tt and ff.
+set ahb [list -clock hclk -reference_pin [get_pins {ba_arfcn[160]$_SDFFCE_PN0P_/CLK}]]
 
 # AHB-Lite, with hresetn released on hclk
 set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
