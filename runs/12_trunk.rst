@@ -53,8 +53,21 @@ Stage table and calibration
 
 ``scripts/trunk_table.py`` times clkbuf_16 stages in OpenSTA with the ss
 Liberty and RC ladders of met3 and met4 wire at the extraction's values
-(0.232 ohm and 0.242 fF per um). The table is in the specification's
-clocking section. Wire capacitance sets a stage's delay, and a stage's own
+(0.232 ohm and 0.242 fF per um). The full table is in the specification's
+clocking section; an excerpt, delay and output slew in ns with a 0.15 ns
+edge at the driver::
+
+   length   1 load          3 loads         9 loads
+   500 um   0.396 / 0.217   0.408 / 0.241   0.460 / 0.306
+   750 um   0.459 / 0.302   0.476 / 0.325   0.528 / 0.396
+   1000 um  0.527 / 0.392   0.545 / 0.416   0.598 / 0.488
+   1250 um  0.597 / 0.484   0.615 / 0.508   0.669 / 0.581
+   2000 um  0.813 / 0.770   0.832 / 0.796   0.889 / 0.873
+
+Whole 3,300 um trunks in the same tool, loads lumped at each node, gave
+2.385 ns to the farthest tap with one load and 2.509 ns with three at 660 um
+spacing (worst slew 0.29 ns), and 3.546 ns with nine loads at 471 um. Fewer
+stages were always faster, so the slew goal alone set the spacing. Wire capacitance sets a stage's delay, and a stage's own
 delay of about 0.34 ns dominates a short one. Holding every trunk node under
 0.30 ns of slew needs a repeater every 660 um: five stages and about 2.5 ns
 to the farthest tap in the table. The 1.1 ns from the pin to the farthest
@@ -272,3 +285,134 @@ detailed routing (the layer check counted per pin), the first ECO round
 (its stage names taken from the environment, with the old names as
 defaults) and the clock stage (a comment corrected). The check of the
 routing stages was rerun on their saved databases and passed.
+
+Clock trees before and after
+----------------------------
+
+The own clock report on the extracted parasitics of each corner, in ns,
+functional mode (earliest, mean, latest, skew). Release 1.0 is run 10. The
+shift mode gave the same trees; its test_clk adds the hclk registers to
+core_clk's, so its skew at ss is 0.523 ns in run 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.0 (run 10)
+     - Release 1.1 (run 12)
+   * - core_clk
+     - ss
+     - 3.435, 3.880, 4.024, 0.589
+     - 2.924, 3.207, 3.397, 0.473
+   * - core_clk
+     - tt
+     - 1.910, 2.159, 2.260
+     - 1.618, 1.794, 1.906, 0.288
+   * - core_clk
+     - ff
+     - 1.239, 1.399, 1.466
+     - 1.076, 1.185, 1.262, 0.186
+   * - hclk
+     - ss
+     - 3.552, 3.732, 3.826, 0.275
+     - 2.874, 2.951, 3.000, 0.126
+   * - hclk
+     - tt
+     - 1.975, 2.072, 2.124
+     - 1.611, 1.651, 1.678, 0.067
+   * - hclk
+     - ff
+     - 1.318, 1.380, 1.414
+     - 1.081, 1.107, 1.127, 0.047
+   * - rf_clk
+     - ss
+     - 1.456, 1.524, 1.602, 0.146
+     - 1.312, 1.447, 1.456, 0.145
+   * - rf_clk
+     - tt
+     - 0.832, 0.875, 0.925
+     - 0.747, 0.828, 0.833, 0.086
+   * - rf_clk
+     - ff
+     - 0.547, 0.578, 0.610
+     - 0.495, 0.553, 0.556, 0.062
+   * - hclk to core_clk offset
+     - ss, tt, ff
+     - -0.091, -0.040, +0.010
+     - -0.144, -0.067, -0.032
+
+The latest core_clk register at ss came 0.627 ns earlier. The offset at ss
+is within its 0.2 ns limit, but wider than at the clock stage (0.033 ns),
+because the ECO took out a clkbuf_2 of the hclk delay when extraction read
+hclk 0.017 ns late.
+
+Correlation of estimates and extraction
+---------------------------------------
+
+The own clock report on placement estimates of the final database, with the
+clock stage's calibrated values (0.232 ohm and 0.205 fF per um), at ss in
+functional mode, against the same report on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Extracted
+     - Estimates, 0.205 fF/um
+     - Estimates, 0.18 fF/um
+   * - core_clk
+     - 2.924, 3.207, 3.397
+     - 3.062, 3.309, 3.496
+     - 2.940, 3.169, 3.337
+   * - hclk
+     - 2.874, 2.951, 3.000
+     - 2.991, 3.079, 3.139
+     - 2.917, 3.010, 3.072
+   * - rf_clk
+     - 1.312, 1.447, 1.456
+     - 1.406, 1.547, 1.555
+     - 1.342, 1.481, 1.489
+   * - offset
+     - -0.144
+     - -0.137
+     - -0.105
+
+With the trunk on met3 and met4, the calibrated values read every clock 94
+to 139 ps late, more than the 50 ps aimed at. The trunk and pin nets now run
+with few neighbours, and the fit on release 1.0 gave such wires about
+0.12 to 0.20 fF per um. With 0.18 fF per um all figures come within 72 ps,
+but core_clk then reads early and hclk late, so no single value brings both
+within 50 ps. The clock stage's figures were therefore pessimistic by about
+0.1 ns: it read the latest register at 3.473 ns, and extraction at 3.397 ns.
+The clock stage's values were not changed, since that would have meant a
+new tree and route.
+
+Sign-off
+--------
+
+The whole sign-off run on the database of the first ECO round failed
+``electrical`` (above) and ``rebuilt`` (the views of release 1.0), with 28
+checks passing. On the database of the second round,
+``signoff run signoff/ncm.toml --record`` ended::
+
+  PASS  clocks       19 of 19 items passed, 454 s
+  PASS  slack        42 of 42 items passed, 315 s
+  PASS  electrical   19 of 19 items passed, 313 s
+  PASS  drc          3 of 3 items passed, 1384 s
+  SIGNOFF PASS ncm: 30 passed; not applicable: frozen, levels, faults, record
+
+Figures from its ``report.json``: setup +0.188 ns at ss
+(u_mlse.u_branch.sample_sum[0][0] to u_mlse.branch[69]), hold +0.075 ns at
+ff, worst register clock-pin slew at tt 120.7 ps (u_sync.window_i[5];
+release 1.0 read 147.1 ps at an rf_clk register 516 um from its buffer),
+536,750 um2 of standard cells, 2.29 m of wire, 44.88 mW, IR drop 0.33% on
+VPWR and 0.24% on VGND, 0 DRC markers, LVS clean, 0 antenna nets. Setup is
+11 ps short of release 1.0's +0.199 ns, on an equalizer data path that the
+trunk does not reach.
+
+The own checks on the same database passed: the clock report at every
+corner and mode, the hold-buffer share (0.33%, 181 buffers), the scan shift
+through all eight chains, the four-state simulation and the mutant proof.
+CI (``.ci/run`` from a fresh clone at commit cdb9f8d with an empty HOME)
+passed its seven steps in 14.6 minutes.

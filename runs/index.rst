@@ -130,3 +130,23 @@ reached. Each row links to its record.
      - 0
      - 0
      - 540,546
+   * - ``12_trunk.rst``
+     - signoff, whole
+     - 8
+     - 50,050
+     - +0.188
+     - 0.0
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 536,750
+   * - ``13_release.rst``
+     - release run
+     - 8
+     - 50,050
+     - +0.188
+     - 0.0
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 536,750
