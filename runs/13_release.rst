@@ -6,7 +6,16 @@ build of run 12, after the whole run with ``--record`` had written
 ``runs/signoff.csv``. The build is ``6_final.odb`` with SHA-256
 cbf9b78e8492bd5e..., made by ``make`` stage by stage at four threads.
 
-@RELEASE_LINES@
+The release run took 25 minutes at ``-j 14`` and ended::
+
+  PASS  rebuilt      6 of 6 items passed, 0 s
+  PASS  clocks       19 of 19 items passed, 336 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ncm: 31 passed; not applicable: frozen, levels, faults
+
+with the figures of ``runs/signoff.csv``: setup +0.188 ns, hold +0.075 ns,
+44.88 mW, 536,750 um2 of standard cells, 2.29 m of wire. ``signoff/pending``
+was empty. The own checks on the same build passed (run 12).
 
 Views
 -----
