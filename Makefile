@@ -3,6 +3,8 @@
 include flow/config.mk
 
 FLOW_DIR ?= build/flow
+# The stage that writes 6_final.odb in FLOW_DIR; the ECO's own stage writes it for build/eco1/flow
+FINAL_TARGET ?= final
 STAGE     = scripts/stage.sh
 OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -135,7 +137,7 @@ final: eco2
 	  -- $(OPENROAD) flow/final.tcl
 
 # Stream the GDS from the kit's cell layouts and the SRAM layouts, with fill mapped to each metal's fill layer
-gds: final
+gds: $(FINAL_TARGET)
 	@sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACROS:%=$(abspath $(FLOW_DIR))/lef/%.lef),<lef-files>$(lef)</lef-files>)|' \
 	  -e "s|'via.pin : 68/58')|'via.pin : 68/58';'met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28')|" \
 	  $(KLAYOUT_TECH) > $(FLOW_DIR)/klayout.lyt
@@ -175,17 +177,16 @@ models: | $(FLOW_DIR)
 
 # Own sign-off checks
 include scripts/checks.mk
+include scripts/clock_layers.mk
 include scripts/mutants.mk
 
 # Hand-off views
 include flow/handoff.mk
 
-# Full sign-off: every result from the committed files, then signoff and the own checks
+# Release 1.2 ECO
+include eco/eco1.mk
+
+# Full sign-off of both releases: every result from the committed files, then signoff and the own checks of each
 .PHONY: signoff
-signoff: flow
-	@status=0; \
-	signoff run signoff/ncm.toml || status=1; \
-	for check in clock-report hold-share scan-shift xprop mutant-proof; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+signoff:
+	@scripts/signoff.sh

@@ -233,9 +233,10 @@ run 12 with placement estimates. A testbench run is named by its
      - High
      - The global routing stage holds the pin buffers, trunk repeaters,
        tap drivers and their diodes FIRM, and the routing stages stop when
-       a trunk, tap or clock pin net has more than 40 um on met1 and met2
-       after detailed routing (150 um in whole routing cells after global
-       routing).
+       a trunk, tap or clock pin net has more met1 and met2 than 20 um per
+       pin of the net after detailed routing and each ECO round, or 40 um
+       per pin after global routing, which counts pin access in whole
+       routing cells.
      - Routing stages of run 12 (layer lengths in their logs)
    * - R21
      - With hclk late at the crossing and a clkbuf_2 as the last delay

@@ -168,9 +168,8 @@ low, no port accepts a transfer for the logic behind it.
      - Shortest low time
      - While low
    * - ``core_rst_n``
-     - Any time while rf_clk runs. It is synchronized inside into core_clk
-       and rf_clk.
-     - 160 ns, counted from the first rising edge of rf_clk
+     - Any time. It is synchronized inside into core_clk and rf_clk.
+     - 160 ns (12 core_clk cycles)
      - ``l1_valid`` and ``seq_*`` low, samples dropped, AHB transfers to
        core registers end with ERROR
    * - ``hresetn``
@@ -179,13 +178,13 @@ low, no port accepts a transfer for the logic behind it.
      - No AHB transfer is taken, the BA list and configuration return to
        their reset values, and the scheduler stops and idles
 
-The radio may stop rf_clk while it sleeps. If rf_clk is stopped when
-``core_rst_n`` falls, you must keep ``core_rst_n`` low until rf_clk runs
-again and for at least 160 ns after its first rising edge. The sample FIFO's
-words and Gray write pointer are cleared only by rf_clk edges, and a release
-while rf_clk is still stopped lets RXLEV read samples from before the reset,
-or leaves the FIFO full until the next core reset (specification, Resets,
-"Core reset with rf_clk stopped").
+The radio may stop rf_clk while it sleeps. In release 1.2 rf_clk can run,
+stop or restart at any time during a core reset, and the sample FIFO is
+empty at the release in every case. The samples at the first two rf_clk
+edges after the later of the release and the restart of rf_clk are dropped.
+Release 1.1 also needs ``core_rst_n`` held low until rf_clk runs again and
+for 160 ns after its first rising edge (specification, Resets, "Core reset
+in release 1.1"), and release 1.2 drops that rule.
 
 An AHB transfer in the first cycle after ``hresetn`` rises is accepted. The
 two resets may be released in either order. The specification (Resets)

@@ -690,7 +690,16 @@ The minimum reset lengths are given in the specification (Resets).
        controller must discard a message that ends without ``l1_last``.
    * - ``core_rst_n`` asserted during a dwell or capture
      - ``seq_gain``, ``seq_arfcn`` and ``seq_strobe`` fall to 0 at once.
-       Samples are dropped until the core leaves reset.
+       Samples are dropped while the core is in reset and at the first two
+       rf_clk edges after the release.
+   * - ``rf_clk`` runs, stops or restarts while ``core_rst_n`` is low, or
+       restarts after it rises
+     - In release 1.2 the sample FIFO is empty at the release. Samples at
+       the first two rf_clk edges after the later of the release and the
+       restart are dropped (one more or fewer where the release meets a
+       synchronizer's setup window). The first sample delivered to the core
+       side is one taken after the release. Release 1.1 needs
+       ``core_rst_n`` low until 160 ns after rf_clk restarts.
    * - ``core_rst_n`` asserted during an AHB transfer to a core-side register
      - A read returns the old value or the reset value, and once the slave
        has seen the reset, a new transfer gets ERROR. Transfers to hclk

@@ -24,7 +24,7 @@ COMMITTED_VIEWS = ncm.lef $(VIEW_CORNERS:%=ncm_%.lib) $(VIEW_MODES:%=ncm_%.sdc)
 .PHONY: spef liberty abstract constraints handoff views-commit unit-size
 
 # Parasitics of the routed database, one session per corner
-spef: final
+spef: $(FINAL_TARGET)
 	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) spef_$(corner) $(FLOW_DIR)/6_final.$(corner).spef flow/load.tcl \
 	  flow/extract.tcl $(FLOW_DIR)/6_final.odb $(rules_$(corner)) -- env SPEF_RULES=$(rules_$(corner)) \
 	  SPEF_OUT=$(FLOW_DIR)/6_final.$(corner).spef $(OPENROAD) flow/extract.tcl &&) true
@@ -39,7 +39,7 @@ liberty: spef
 	  VIEW_OUT=$(VIEWS_DIR)/ncm_$(corner).lib $(OPENROAD) flow/views.tcl &&) true
 
 # Abstract with the supply pins at the strap ends, and the netlists
-abstract: final
+abstract: $(FINAL_TARGET)
 	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) abstract $(VIEWS_DIR)/ncm.lef flow/load.tcl flow/abstract.tcl $(FLOW_DIR)/6_final.odb \
 	  -- env ABSTRACT_OUT=$(VIEWS_DIR)/ncm.lef $(OPENROAD) flow/abstract.tcl
