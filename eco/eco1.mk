@@ -46,3 +46,18 @@ eco1-database:
 # GDS, picture and hand-off views of the ECO database
 eco1-flow: eco1
 	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) FINAL_TARGET=eco1-database gds image handoff
+
+# Lock, design and bench checks of the release-1.2 configuration, for CI
+.PHONY: signoff-ci-eco1
+signoff-ci-eco1: eco1-rtl
+	signoff run signoff/ncm_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
+
+# Copy the ECO's small text views into views/, as the current hand-off
+.PHONY: eco1-views-commit
+eco1-views-commit: eco1
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) FINAL_TARGET=eco1-database COMMIT_DIR=views views-commit
+
+# Mutant 93's proof on the patched RTL
+.PHONY: eco1-mutant-proof
+eco1-mutant-proof: eco1-rtl
+	@$(MAKE) --no-print-directory MUTANT_RTL=$(ECO1_DIR)/rtl MUTANT_DIR=$(ECO1_DIR)/mutant_proof mutant-proof

@@ -16,7 +16,7 @@ SPEF_FILES   = $(VIEW_CORNERS:%=$(FLOW_DIR)/6_final.%.spef)
 sdc_func     = $(FUNC_SDC)
 sdc_shift    = $(SHIFT_SDC)
 
-# Files of the hand-off folder, and the small ones that are committed in views/
+# Files of the hand-off folder, and the small ones that are committed
 HANDOFF_FILES = ncm.gds ncm.lef ncm.v ncm_power.v $(VIEW_CORNERS:%=ncm_%.lib) $(VIEW_CORNERS:%=ncm_%.spef) \
                 $(VIEW_MODES:%=ncm_%.sdc)
 COMMITTED_VIEWS = ncm.lef $(VIEW_CORNERS:%=ncm_%.lib) $(VIEW_MODES:%=ncm_%.sdc)
@@ -43,7 +43,7 @@ abstract: $(FINAL_TARGET)
 	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) abstract $(VIEWS_DIR)/ncm.lef flow/load.tcl flow/abstract.tcl $(FLOW_DIR)/6_final.odb \
 	  -- env ABSTRACT_OUT=$(VIEWS_DIR)/ncm.lef $(OPENROAD) flow/abstract.tcl
-	@grep '^check ' $(VIEWS_DIR)/ncm.log | sed 's/^/[abstract] /'
+	@grep '^check ' $(VIEWS_DIR)/ncm.lef.log | sed 's/^/[abstract] /'
 
 # Stand-alone constraints of each mode, with the reference registers picked over all three corners
 constraints: spef
@@ -69,12 +69,13 @@ handoff: gds liberty abstract constraints
 	  || { echo "[handoff] FAILED: the folder holds other files than the manifest lists"; exit 1; }
 	@sed 's/^/[handoff] /' $(HANDOFF_DIR)/MANIFEST.sha256
 
-# Copy the small text views into the repository
+# Copy the small text views into the repository, those of release 1.1 in their own folder
+COMMIT_DIR ?= views/1.1
 views-commit: handoff
-	@mkdir -p views
+	@mkdir -p $(COMMIT_DIR)
 	@cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST.sha256
-	@$(foreach view,$(COMMITTED_VIEWS),cp $(HANDOFF_DIR)/$(view) views/$(view) &&) true
-	@echo "[views-commit] copied $(COMMITTED_VIEWS) to views/"
+	@$(foreach view,$(COMMITTED_VIEWS),cp $(HANDOFF_DIR)/$(view) $(COMMIT_DIR)/$(view) &&) true
+	@echo "[views-commit] copied $(COMMITTED_VIEWS) to $(COMMIT_DIR)/"
 
 # Cells and area per unit, for the size table of the specification
 unit-size: synth

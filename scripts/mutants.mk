@@ -1,8 +1,9 @@
 # Equivalence proof of the surviving RXLEV mutant
 
-# The proof files name this folder, so it is fixed
-MUTANT_DIR = build/mutant_proof
-MUTANT_SBY = scripts/mutant_proof/rxlev_mutant.sby
+# The RTL under proof and the run folder; release 1.2 proves its patched copy in a folder of its own
+MUTANT_RTL ?= rtl
+MUTANT_DIR ?= build/mutant_proof
+MUTANT_SBY  = scripts/mutant_proof/rxlev_mutant.sby
 
 .PHONY: mutant-proof
 
@@ -10,12 +11,14 @@ MUTANT_SBY = scripts/mutant_proof/rxlev_mutant.sby
 # SBY exits 0 on PASS and 2 on FAIL; a time-out, an unknown induction or an error is never accepted.
 mutant-proof:
 	@mkdir -p $(MUTANT_DIR)
-	@python3 scripts/mutant_proof/mutate.py hold rtl/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_hold.sv
-	@python3 scripts/mutant_proof/mutate.py load rtl/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_load.sv
+	@python3 scripts/mutant_proof/mutate.py hold $(MUTANT_RTL)/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_hold.sv
+	@python3 scripts/mutant_proof/mutate.py load $(MUTANT_RTL)/ncm_rxlev.sv $(MUTANT_DIR)/ncm_rxlev_load.sv
+	@sed -e 's|^scripts/|$(CURDIR)/scripts/|' -e 's|^tests/|$(CURDIR)/tests/|' -e 's|^rtl/|$(CURDIR)/$(MUTANT_RTL)/|' \
+	  -e 's| build/mutant_proof/| $(CURDIR)/$(MUTANT_DIR)/|' $(MUTANT_SBY) > $(MUTANT_DIR)/rxlev_mutant.sby
 	@status=0; \
 	for task in hold_prove hold_cover load_prove; do \
 	  echo "[mutant-proof] running $$task"; \
-	  sby -f $(MUTANT_SBY) -d $(MUTANT_DIR)/$$task $$task > $(MUTANT_DIR)/$$task.log 2>&1; \
+	  sby -f $(MUTANT_DIR)/rxlev_mutant.sby -d $(MUTANT_DIR)/$$task $$task > $(MUTANT_DIR)/$$task.log 2>&1; \
 	  code=$$?; \
 	  grep -E 'summary: +(failed|reached|successful)|DONE' $(MUTANT_DIR)/$$task.log | sed 's/^SBY *[0-9:]* */  /'; \
 	  case $$task:$$code in \

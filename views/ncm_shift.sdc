@@ -42,8 +42,8 @@ set_propagated_clock [all_clocks]
 # corner. The mean arrival is 3.191, 1.785 and 1.180 ns after the clock edge at the port at ss, tt and ff.
 set test [list -clock test_clk -reference_pin [get_pins {u_sync.ahead_i[66]$_DFFE_PP_/CLK}]]
 # test_clk_rf delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 1.447, 0.828 and 0.553 ns after the clock edge at the port at ss, tt and ff.
-set test_rf [list -clock test_clk_rf -reference_pin [get_pins {u_rxlev.u_fifo.storage[1][20]$_SDFFCE_PN0P_/CLK}]]
+# corner. The mean arrival is 1.448, 0.828 and 0.552 ns after the clock edge at the port at ss, tt and ff.
+set test_rf [list -clock test_clk_rf -reference_pin [get_pins {u_rxlev.u_fifo.storage[3][10]$_DFFE_PP_/CLK}]]
 
 # Chain 0 and the RF samples on the rf_clk tree
 set rf_inputs [get_ports {rf_i* rf_q* rf_valid scan_in[0]}]
