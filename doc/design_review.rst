@@ -9,7 +9,13 @@ changed plan. Findings R15 to R19 come from a review of the redesigned clock
 trees (the section "Clock trees" of the specification) made with the
 requirements and the specification alone. Findings R20 to R24 come from a
 review of the trunk of release 1.1, worked on the clock-stage database of
-run 12 with placement estimates. A testbench run is named by its
+run 12 with placement estimates. Findings R25 to R27 come from a review of
+the release-1.2 change to the sample FIFO reset, worked on the patch, the
+specification and the requirements by reasoning and by a simulation of the
+FIFO alone (4,000 random cases of reset phase and length, rf_clk stop and
+restart, late first stages and a torn pointer bit). It found no case in
+which the patched FIFO takes a sample from before the release. Finding R28
+came from the FIFO reset test written after that review. A testbench run is named by its
 ``+test`` argument, and a sign-off check by its name in ``signoff run``.
 
 .. list-table::
@@ -274,3 +280,57 @@ run 12 with placement estimates. A testbench run is named by its
      - Low
      - The section was corrected to the built tree.
      - Clock stage of run 12
+   * - R25
+     - The release-1.2 sign-off configuration had no ``[frozen]`` table. The
+       ECO stage clears and reroutes nets that it did not change wherever
+       the router stops, and the router can move neighbouring wiring and
+       the clock trunks, so a moved cell, a rerouted trunk or a changed
+       chain order would have passed.
+     - Medium
+     - The configuration keeps ports, pins, pin order, outline, placement
+       and the clock tree of the release-1.1 database, with only the three
+       swapped write-pointer registers excepted, and sets goals on the
+       patch's size (cells added, removed, moved and resized, nets
+       rerouted).
+     - ``frozen`` and ``goals`` of the release-1.2 configuration
+   * - R26
+     - The specification still said that a register read by the other
+       domain is never cleared by the asynchronous reset. With the patch,
+       ``write_gray`` at 3'b011 and ``core_rst_n`` falling 0.05 ns before
+       a core_clk edge C1, ``u_write_sync.stage1`` of bit 0 can keep its 1,
+       so ``write_gray_core`` reads 3'b001 at C2. If ``u_core_clr.stage1``
+       resolves late on the same fall, ``core_clr_n`` is still high at C2,
+       ``pop`` fires and the read register loads a word that rf_clk may be
+       writing. ``sample_valid`` is held low by the core reset and
+       ``read_gray`` is cleared at C3, so nothing reaches RXLEV.
+     - Low
+     - The specification states the exception and why the core side
+       tolerates it ("Resets" and "Core reset and rf_clk"), and the reasons
+       of the crossings in the release-1.2 configuration say it.
+     - FIFO reset test (``tests/fifo_reset``, torn bit and late first
+       stages), ``reset_min``
+   * - R27
+     - No bench case restarted rf_clk near the release of a core reset. The
+       run ``reset_rf_stopped`` restarted it 0 to 2 ns after the fall, or
+       with ``+wake_after_reset`` 100 to 3000 ns after the release, and the
+       bench still said that run must fail.
+     - Low
+     - The release-1.2 bench adds 11 minimum-length resets with rf_clk
+       running, stopping in the reset, and restarting from 130 ns before
+       to 1 us after the release, with full-scale samples offered before
+       each release, and the comment was corrected.
+     - ``reset_rf_stopped`` with ``+wake_after_reset`` (fails on release
+       1.1 in nine of the eleven cases)
+   * - R28
+     - Release 1.1, rf_clk running: where ``u_rf_rst`` resolves the release
+       one rf_clk edge later than ``u_rf_clr``, the write side takes a
+       sample while the write counter is still held. ``write_gray`` steps
+       to 3'b001 and the word goes to ``storage[0]``, and the next sample
+       is written to the same word with the pointer unchanged, so one of
+       the two is lost. The order of the others is kept.
+     - Low
+     - Release 1.2 holds ``write_gray`` with the write counter in the
+       rf_clk reset, so both start together. Release 1.1 is frozen.
+     - FIFO reset test (``make eco1-fifo-reset`` passes; ``make
+       fifo-reset-1.1`` shows the 20 running-clock cases failing on
+       release 1.1)

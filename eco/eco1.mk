@@ -61,3 +61,19 @@ eco1-views-commit: eco1
 .PHONY: eco1-mutant-proof
 eco1-mutant-proof: eco1-rtl
 	@$(MAKE) --no-print-directory MUTANT_RTL=$(ECO1_DIR)/rtl MUTANT_DIR=$(ECO1_DIR)/mutant_proof mutant-proof
+
+.PHONY: eco1-fifo-reset fifo-reset-1.1
+
+# Core reset cases of the sample FIFO on the patched RTL
+eco1-fifo-reset: eco1-rtl
+	python3 tests/fifo_reset/run.py $(ECO1_DIR)/rtl $(ECO1_DIR)/fifo_reset
+
+# The same cases on release 1.1, which must fail in simulation rather than in the build
+fifo-reset-1.1:
+	@mkdir -p build/fifo_reset_1.1
+	@if python3 tests/fifo_reset/run.py rtl build/fifo_reset_1.1 > build/fifo_reset_1.1/run.log; then \
+	  echo "[fifo-reset-1.1] FAIL: release 1.1 passed"; exit 1; fi
+	@tail -1 build/fifo_reset_1.1/run.log
+	@grep -Eq '^\[fifo_reset\] FAIL: [1-9][0-9]* of [0-9]+ cases failed, 0 without a RESULT line$$' build/fifo_reset_1.1/run.log \
+	  || { echo "[fifo-reset-1.1] FAIL: release 1.1 did not run to a result"; exit 1; }
+	@echo "[fifo-reset-1.1] PASS: release 1.1 fails, as it must"

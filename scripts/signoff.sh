@@ -43,6 +43,7 @@ eco1=$!
 part checks_ncm own_checks build/flow || status=1
 part mutant_proof $make mutant-proof || status=1
 part mutant_proof_eco1 $make eco1-mutant-proof || status=1
+part fifo_reset_eco1 $make eco1-fifo-reset || status=1
 wait $eco1 || status=1
 part checks_ncm_eco1 own_checks build/eco1/flow "HOLD_LOGS=$(ls build/flow/[3-6]_*.log | tr '\n' ' ') build/eco1/flow/6_final.log" \
   || status=1
@@ -51,7 +52,7 @@ part checks_ncm_eco1 own_checks build/eco1/flow "HOLD_LOGS=$(ls build/flow/[3-6]
 for log in signoff_ncm signoff_ncm_eco1; do
   grep -E '^SIGNOFF' $logs/$log.log | sed "s/^/[$log] /"
 done
-for log in checks_ncm checks_ncm_eco1 mutant_proof mutant_proof_eco1; do
+for log in checks_ncm checks_ncm_eco1 mutant_proof mutant_proof_eco1 fifo_reset_eco1; do
   grep -E 'PASS|FAIL' $logs/$log.log | sed "s/^/[$log] /"
 done
 exit $status
