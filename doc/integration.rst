@@ -12,11 +12,22 @@ scan rules in the specification.
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff`` from the routed
-database, together with ``MANIFEST.sha256``, which lists the SHA-256 of each
-file and of the database that they come from. The abstract, the timing
-models and the constraints are also committed in ``views/`` by
-``make views-commit``, and sign-off holds them equal to a fresh build.
+The current views are those of release 1.2, the release-1.1 database with
+the functional ECO of the sample FIFO reset. ``make eco1-flow`` writes them
+into ``build/eco1/flow/handoff`` from the ECO database, together with
+``MANIFEST.sha256``, which lists the SHA-256 of each file and of the
+database that they come from. The abstract, the timing models and the
+constraints are also committed in ``views/`` by ``make eco1-views-commit``,
+and sign-off holds them equal to a fresh build.
+
+The views of release 1.1 stay buildable from its own database by
+``make handoff`` (into ``build/flow/handoff``), and its committed copies are
+in ``views/1.1``. The two releases have the same abstract, pins and
+functional constraints. Their timing models differ only in the rf_clk arcs
+of the RF inputs, whose paths run to the moved write-pointer registers:
+``rf_valid`` needs up to 0.19 ns less hold and 15 ps more setup at ss, and
+the other RF inputs move by under 5 ps. The shift constraints name another
+reference register for rf_clk.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +334,8 @@ The following was not run or checked when these notes were written:
 * There is no timing model of the shift mode. In the functional models the
   test ports have no arcs, because ``test_mode`` and ``scan_en`` are held at 0
   and ``scan_out`` is then constant.
-* The release record (run 13) gives the sign-off state of the database of
-  these views. The release was built stage by stage from the committed
-  flow, not from a clean checkout.
+* The release record (run 15) gives the sign-off state of the database of
+  these views, built with release 1.1 from a clean checkout.
 * The abstract was read back and compared with the routed database (outline,
   every pin, the supply feed points and the obstructions), but no top-level
   placement or routing has been tried with it.

@@ -150,3 +150,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 536,750
+   * - ``14_eco1.rst``
+     - ECO of release 1.2, signoff whole
+     - 8
+     - 49,796
+     - +0.188
+     - 0.0
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 536,769
