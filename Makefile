@@ -25,7 +25,7 @@ CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
         cts global_route detail_route eco eco2 final gds image check-floorplan signoff-ci signoff-early ci clean
 
-all: flow
+all: flow eco1-flow
 flow: gds image handoff
 
 $(FLOW_DIR):
