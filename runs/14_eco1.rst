@@ -28,7 +28,7 @@ keeps its clear at an rf_clk edge and its update::
 
 ``make eco1-rtl`` applies it and the bench patch ``eco/tb.patch`` to copies in
 ``build/eco1``. Synthesis of the patched RTL (``make eco1-synth``, 49,796
-cells) changes three registers and nothing else, as ``eco/eco1_changes.py``
+cells by Yosys's count and 49,788 by signoff's) changes three registers and nothing else, as ``eco/eco1_changes.py``
 finds by matching the two netlists' registers on their output nets::
 
    [eco1_changes] 7962 registers in the release netlist, 7962 in the patched one

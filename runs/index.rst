@@ -153,7 +153,17 @@ reached. Each row links to its record.
    * - ``14_eco1.rst``
      - ECO of release 1.2, signoff whole
      - 8
-     - 49,796
+     - 49,788
+     - +0.188
+     - 0.0
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 536,769
+   * - ``15_release.rst``
+     - clean rebuild of both releases, signoff whole and release run
+     - 8
+     - 49,788
      - +0.188
      - 0.0
      - +0.075 (ff)
