@@ -3,7 +3,7 @@
 include flow/config.mk
 
 FLOW_DIR ?= build/flow
-# The stage that writes 6_final.odb in FLOW_DIR; the ECO's own stage writes it for build/eco1/flow
+# The stage that writes 6_final.odb in FLOW_DIR
 FINAL_TARGET ?= final
 STAGE     = scripts/stage.sh
 OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -25,7 +25,7 @@ CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
         cts global_route detail_route eco eco2 final gds image check-floorplan signoff-ci signoff-early ci clean
 
-all: flow eco1-flow
+all: flow
 flow: gds image handoff
 
 $(FLOW_DIR):
@@ -183,10 +183,12 @@ include scripts/mutants.mk
 # Hand-off views
 include flow/handoff.mk
 
-# Release 1.2 ECO
-include eco/eco1.mk
+# Core reset cases of the sample FIFO (the specification, Resets, "Core reset and rf_clk")
+.PHONY: fifo-reset
+fifo-reset:
+	python3 tests/fifo_reset/run.py rtl build/fifo_reset
 
-# Full sign-off of both releases: every result from the committed files, then signoff and the own checks of each
+# Full sign-off: every result from the committed files, then signoff and the own checks
 .PHONY: signoff
 signoff:
 	@scripts/signoff.sh

@@ -76,7 +76,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_min +seed=7",
-      "+test=reset_rf_stopped",
+      "+test=reset_rf_stopped +wake_after_reset",
       "+test=rf_timing",
       "+test=derotation",
       "+test=bcch",

@@ -69,8 +69,8 @@ handoff: gds liberty abstract constraints
 	  || { echo "[handoff] FAILED: the folder holds other files than the manifest lists"; exit 1; }
 	@sed 's/^/[handoff] /' $(HANDOFF_DIR)/MANIFEST.sha256
 
-# Copy the small text views into the repository, those of release 1.1 in their own folder
-COMMIT_DIR ?= views/1.1
+# Copy the small text views into the repository
+COMMIT_DIR ?= views
 views-commit: handoff
 	@mkdir -p $(COMMIT_DIR)
 	@cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST.sha256

@@ -24,12 +24,9 @@ step() {
 
 step models make models
 step unit bash tests/unit/run.sh
-step fifo-reset-eco1 make eco1-fifo-reset
-step fifo-reset-1.1 make fifo-reset-1.1
+step fifo-reset make fifo-reset
 step signoff make signoff-ci
-step signoff-eco1 make signoff-ci-eco1
 step mutant-proof make mutant-proof
-step mutant-proof-eco1 make eco1-mutant-proof
 step flow make place
 step early make signoff-early
 step floorplan make check-floorplan

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1 and release 1.2
+# Sign-off of the block: the flow from the committed files, then signoff beside the own checks
 set -uo pipefail
 
 make="${MAKE:-make} --no-print-directory"
@@ -19,40 +19,27 @@ part() {
   return $result
 }
 
-# Own checks of one database
+# Own checks of the final database
 own_checks() {
-  local flow=$1
-  shift
   local result=0
-  for check in clock-report clock-layers hold-share scan-shift xprop; do
-    $make FLOW_DIR=$flow "$@" $check || result=1
+  for check in clock-report clock-layers hold-share scan-shift xprop pin-compare; do
+    $make $check || result=1
   done
   return $result
 }
 
-# Release 1.1, then its sign-off beside the ECO, which starts from its database
 part flow $make flow || { tail -30 $logs/flow.log; exit 1; }
-part signoff_ncm signoff run signoff/ncm.toml -j 8 &
+part signoff_ncm signoff run signoff/ncm.toml -j 10 &
 ncm=$!
-part eco1_flow $make eco1-flow || status=1
+part checks_ncm own_checks || status=1
+part mutant_proof $make mutant-proof || status=1
+part fifo_reset $make fifo-reset || status=1
+part gate_tests $make gate-tests || status=1
 wait $ncm || status=1
 
-# Release 1.2 sign-off beside the own checks of release 1.1
-part signoff_ncm_eco1 signoff run signoff/ncm_eco1.toml -j 10 &
-eco1=$!
-part checks_ncm own_checks build/flow || status=1
-part mutant_proof $make mutant-proof || status=1
-part mutant_proof_eco1 $make eco1-mutant-proof || status=1
-part fifo_reset_eco1 $make eco1-fifo-reset || status=1
-wait $eco1 || status=1
-part checks_ncm_eco1 own_checks build/eco1/flow "HOLD_LOGS=$(ls build/flow/[3-6]_*.log | tr '\n' ' ') build/eco1/flow/6_final.log" \
-  || status=1
-
-# Show the verdicts and the own checks' results
-for log in signoff_ncm signoff_ncm_eco1; do
-  grep -E '^SIGNOFF' $logs/$log.log | sed "s/^/[$log] /"
-done
-for log in checks_ncm checks_ncm_eco1 mutant_proof mutant_proof_eco1 fifo_reset_eco1; do
+# Show the verdict and the own checks' results
+grep -E '^SIGNOFF' $logs/signoff_ncm.log | sed "s/^/[signoff_ncm] /"
+for log in checks_ncm mutant_proof fifo_reset gate_tests; do
   grep -E 'PASS|FAIL' $logs/$log.log | sed "s/^/[$log] /"
 done
 exit $status

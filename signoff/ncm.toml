@@ -167,15 +167,15 @@ sources.VGND = [
   ["met5", 3245.0, 1571.76],
 ]
 
-# Hand-off views of release 1.1, committed by make views-commit
+# Hand-off views, committed by make views-commit
 [[rebuilt]]
-committed = "views/1.1/ncm.lef"
+committed = "views/ncm.lef"
 built = "build/flow/handoff/ncm.lef"
 
 [[rebuilt]]
-committed = "views/1.1/ncm_*.lib"
+committed = "views/ncm_*.lib"
 built = "build/flow/handoff/ncm_*.lib"
 
 [[rebuilt]]
-committed = "views/1.1/ncm_*.sdc"
+committed = "views/ncm_*.sdc"
 built = "build/flow/handoff/ncm_*.sdc"
