@@ -12,10 +12,19 @@ module ncm_sram_512x32 (
 
   logic [31:0] dout0;
   logic [31:0] dout1_unused;
+  logic        mem_clk;
+
+  // Clock the macro only at the edges that select it
+  ncm_clock_gate u_mem_gate (
+    .clk         (clk),
+    .enable      (cs),
+    .test_enable (test_mode),
+    .gclk        (mem_clk)
+  );
 
   // Deselect the macro while test_mode is high
   sky130_sram_2kbyte_1rw1r_32x512_8 u_mem (
-    .clk0   (clk),
+    .clk0   (mem_clk),
     .csb0   (~cs | test_mode),
     .web0   (~we),
     .wmask0 (wmask),
