@@ -178,6 +178,7 @@ models: | $(FLOW_DIR)
 # Own sign-off checks
 include scripts/checks.mk
 include scripts/clock_layers.mk
+include scripts/pin_compare.mk
 include scripts/mutants.mk
 
 # Hand-off views

@@ -30,6 +30,8 @@ step mutant-proof make mutant-proof
 step flow make place
 step early make signoff-early
 step floorplan make check-floorplan
+step trunk-check make trunk-check-damage
+step pin-compare make pin-compare-damage PIN_LEF=views/1.2/ncm.lef PIN_REFERENCE=views/1.1/ncm.lef
 
 [[ $failed -eq 0 ]] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
