@@ -170,3 +170,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 536,769
+   * - ``16_power_breakdown.rst``
+     - power breakdown of release 1.2 (no build)
+     - 8
+     - 49,788
+     - +0.188
+     - 0.0
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 536,769
