@@ -189,6 +189,28 @@ include flow/handoff.mk
 fifo-reset:
 	python3 tests/fifo_reset/run.py rtl build/fifo_reset
 
+# Clock gate tests: each gated unit against a copy with its gates held open, and no edge where the clock must stop
+.PHONY: gate-tests gate-tests-break
+gate-tests:
+	@status=0; \
+	tests/gates/run_rxlev_sram.sh --out build/gates/rxlev_sram || status=1; \
+	tests/gates/run_sync_ahb.sh --out build/gates/sync_ahb --threads 2 || status=1; \
+	THREADS=2 tests/gates/run_units.sh || status=1; \
+	if [ $$status -eq 0 ]; then echo "[gate-tests] PASS"; else echo "[gate-tests] FAIL"; fi; \
+	exit $$status
+
+# The same tests on broken copies of the gates, each of which must fail
+gate-tests-break:
+	@mkdir -p build/gates; status=0; \
+	for runner in "tests/gates/run_rxlev_sram.sh --break --out build/gates/rxlev_sram_break" \
+	  "tests/gates/run_sync_ahb.sh --break --out build/gates/sync_ahb_break --threads 2" \
+	  "tests/gates/run_units.sh --break"; do \
+	  if THREADS=2 $$runner > build/gates/break.log 2>&1; then echo "[gate-tests-break] $$runner passed on broken gates"; status=1; \
+	  else tail -1 build/gates/break.log; echo "[gate-tests-break] $$runner fails, as it must"; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "[gate-tests-break] PASS"; else echo "[gate-tests-break] FAIL"; fi; \
+	exit $$status
+
 # Full sign-off: every result from the committed files, then signoff and the own checks
 .PHONY: signoff
 signoff:

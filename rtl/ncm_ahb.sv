@@ -151,9 +151,23 @@ module ncm_ahb (
     end
   end
 
+  // Configuration and read hold on their own gated clock
+  // The registers behind this gate change only at a write, at the clear, or when a core-side word is held.
+  logic config_clk;
+  logic hold_load;
+
+  assign hold_load = core_phase & ~hreadyout;
+
+  ncm_clock_gate u_config_gate (
+    .clk         (hclk),
+    .enable      (write_phase | hold_load | clear),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
   // Hold a core-side word for one hclk cycle to avoid a half-cycle path to hrdata
-  always_ff @(posedge hclk) begin
-    if (core_phase & ~hreadyout) begin
+  always_ff @(posedge config_clk) begin
+    if (hold_load) begin
       core_hold <= core_word;
     end
   end
@@ -178,7 +192,7 @@ module ncm_ahb (
   assign write_entry  = write_phase & (data_addr[9:5] == 5'b00010);
 
   // Control and configuration
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_ctrl) begin
       ctrl_run    <= hwdata[0];
       ctrl_reconf <= hwdata[1];
@@ -188,7 +202,7 @@ module ncm_ahb (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_meas) begin
       cfg_settle    <= hwdata[7:0];
       cfg_window    <= hwdata[9:8];
@@ -202,7 +216,7 @@ module ncm_ahb (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_agc) begin
       cfg_agc_target   <= hwdata[7:0];
       cfg_rxlev_offset <= hwdata[15:8];
@@ -217,7 +231,7 @@ module ncm_ahb (
 
   assign count_value = (hwdata[5:0] > 6'd32) ? 6'd32 : hwdata[5:0];
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_count) begin
       ba_count <= count_value;
     end else if (clear) begin
@@ -225,7 +239,7 @@ module ncm_ahb (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_count & (count_value == 6'd0)) begin
       ba_clear_gen <= ~ba_clear_gen;
     end else if (clear) begin
@@ -256,7 +270,7 @@ module ncm_ahb (
       end
     end
 
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge ba_clk) begin
       if (hit) begin
         ba_gen[e] <= ~ba_gen[e];
       end else if (clear) begin
@@ -269,7 +283,7 @@ module ncm_ahb (
   logic bcch_issued;
   logic busy_seen;
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_bcch) begin
       bcch_entry  <= hwdata[4:0];
       bcch_tsc    <= hwdata[7:5];
@@ -321,7 +335,7 @@ module ncm_ahb (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (write_enable) begin
       irq_enable <= hwdata[3:0];
     end else if (clear) begin

@@ -49,20 +49,6 @@ module ncm_capture (
   logic [1:0] sync_turn_out;
   logic [1:0] eq_turn_out;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_pending  <= 1'b0;
-      eq_pending    <= 1'b0;
-      sync_rd_valid <= 1'b0;
-      eq_rd_valid   <= 1'b0;
-    end else begin
-      sync_pending  <= sync_rd_gnt;
-      eq_pending    <= eq_rd_gnt;
-      sync_rd_valid <= sync_pending;
-      eq_rd_valid   <= eq_pending;
-    end
-  end
-
   // Run the banks and the tracking on the gated clock
   logic gclk;
 
@@ -72,6 +58,27 @@ module ncm_capture (
     .test_enable (scan_en),
     .gclk        (gclk)
   );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_pending <= 1'b0;
+      eq_pending   <= 1'b0;
+    end else begin
+      sync_pending <= sync_rd_gnt;
+      eq_pending   <= eq_rd_gnt;
+    end
+  end
+
+  // Keep the valid flags on the free-running clock, because each falls in the cycle after the gate closes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_rd_valid <= 1'b0;
+      eq_rd_valid   <= 1'b0;
+    end else begin
+      sync_rd_valid <= sync_pending;
+      eq_rd_valid   <= eq_pending;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (sync_rd_gnt) begin
@@ -109,6 +116,7 @@ module ncm_capture (
 
   ncm_sram_512x32 u_cap0 (
     .clk       (gclk),
+    .free_clk  (clk),
     .test_mode (test_mode),
     .cs        (g_bank[0].write_hit || g_bank[0].sync_hit || g_bank[0].eq_hit),
     .we        (g_bank[0].write_hit),
@@ -120,6 +128,7 @@ module ncm_capture (
 
   ncm_sram_512x32 u_cap1 (
     .clk       (gclk),
+    .free_clk  (clk),
     .test_mode (test_mode),
     .cs        (g_bank[1].write_hit || g_bank[1].sync_hit || g_bank[1].eq_hit),
     .we        (g_bank[1].write_hit),
@@ -131,6 +140,7 @@ module ncm_capture (
 
   ncm_sram_512x32 u_cap2 (
     .clk       (gclk),
+    .free_clk  (clk),
     .test_mode (test_mode),
     .cs        (g_bank[2].write_hit || g_bank[2].sync_hit || g_bank[2].eq_hit),
     .we        (g_bank[2].write_hit),
@@ -142,6 +152,7 @@ module ncm_capture (
 
   ncm_sram_512x32 u_cap3 (
     .clk       (gclk),
+    .free_clk  (clk),
     .test_mode (test_mode),
     .cs        (g_bank[3].write_hit || g_bank[3].sync_hit || g_bank[3].eq_hit),
     .we        (g_bank[3].write_hit),

@@ -55,14 +55,17 @@ module ncm_decoder (
   state_t state;
   logic   start;
   logic   gclk;
+  logic   l1_busy;
 
   assign start    = dec_start & (state == IDLE);
   assign dec_busy = (state != IDLE);
 
-  // Gate the datapath clock
+  // Gate the datapath and the layer-1 output register
+  // Scheduler reports pass through the output register while the decoder is idle, so a report or a message in
+  // the register also opens the gate.
   ncm_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | dec_busy),
+    .enable      (start | dec_busy | rep_valid | l1_busy),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -428,7 +431,7 @@ module ncm_decoder (
 
   // Merge results and reports
   ncm_decoder_l1 u_l1 (
-    .clk            (clk),
+    .clk            (gclk),
     .rst_n          (rst_n),
     .result_valid   (state == WAIT),
     .result_cancel  (cancel_seen | dec_cancel),
@@ -445,10 +448,11 @@ module ncm_decoder (
     .l1_data        (l1_data),
     .l1_valid       (l1_valid),
     .l1_last        (l1_last),
-    .l1_ready       (l1_ready)
+    .l1_ready       (l1_ready),
+    .busy           (l1_busy)
   );
 
-  // Register the sent pulses
+  // Register the sent pulses on the free-running clock, because each falls after the message has left
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_sent <= 1'b0;

@@ -23,7 +23,10 @@ module ncm_decoder_l1 (
   output logic [31:0] l1_data,
   output logic        l1_valid,
   output logic        l1_last,
-  input  logic        l1_ready
+  input  logic        l1_ready,
+
+  // A message owns the output register
+  output logic        busy
 );
 
   typedef enum logic [1:0] {
@@ -39,6 +42,7 @@ module ncm_decoder_l1 (
   logic       holding_last;
   logic       take_result;
 
+  assign busy         = owner != OWNER_NONE;
   assign accept       = l1_valid & l1_ready;
   assign room         = ~l1_valid | l1_ready;
   assign holding_last = l1_valid & l1_last;

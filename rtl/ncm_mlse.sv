@@ -49,10 +49,15 @@ module ncm_mlse (
   assign start = eq_start & ~busy;
   assign eq_busy = busy;
 
-  // Datapath clock gate
+  // Clock the unit while a burst runs
+  // The performance counters take a synchronous clear, so the gate also opens while srst_n is low. After a core
+  // reset in mid-burst they still take the step that count_cycle and count_symbol hold, so those open it too.
+  logic count_cycle;
+  logic count_symbol;
+
   ncm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (eq_start | busy),
+    .enable      (eq_start | busy | count_cycle | count_symbol | ~srst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -92,7 +97,7 @@ module ncm_mlse (
   assign soft_start = (phase == TRACE) && last_arrival;
 
   // Phase sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
     end else begin
@@ -108,6 +113,7 @@ module ncm_mlse (
     end
   end
 
+  // Keep eq_done on the free-running clock, because it falls in the first cycle after the gate closes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_done <= 1'b0;
@@ -121,7 +127,7 @@ module ncm_mlse (
   logic [7:0] read_left;
   logic [10:0] read_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_left <= '0;
@@ -164,7 +170,7 @@ module ncm_mlse (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_count <= '0;
@@ -179,7 +185,7 @@ module ncm_mlse (
   end
 
   // Wait one cycle after the last training sample for the correlation to finish
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_end <= 1'b0;
     end else begin
@@ -189,7 +195,7 @@ module ncm_mlse (
 
   // Walk the 16 patterns from counts 0 and 32, so that the shift settles before the second pass.
   // The last expected value is written at count 56, and the forward pass starts at 57.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pattern_count <= '0;
     end else if (phase == PATTERN) begin
@@ -289,7 +295,7 @@ module ncm_mlse (
   logic [7:0]  delay_index [2];
   logic [15:0] decision_delay [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_valid <= 1'b0;
       sign_valid <= 1'b0;
@@ -334,7 +340,7 @@ module ncm_mlse (
   logic [7:0]  issue_address;
   logic        read_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       survivor_cs <= 1'b0;
       issue_active <= 1'b0;
@@ -418,7 +424,7 @@ module ncm_mlse (
   assign soft_write = read_arrived && (phase == SOFT) && carries_data(sch, received);
   assign soft_magnitude = {1'b0, survivor_rdata[22:16]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       soft_wr_en <= 1'b0;
       soft_index <= '0;
@@ -450,7 +456,7 @@ module ncm_mlse (
   assign first_symbol = branch_valid && (trellis_index == 8'd0);
   assign last_symbol = branch_valid && (trellis_index == LAST_SYMBOL);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       trellis_open <= 1'b0;
     end else if (last_symbol) begin
@@ -471,10 +477,7 @@ module ncm_mlse (
     return {low[16] ? high : value[31:16], low[15:0]};
   endfunction
 
-  logic count_cycle;
-  logic count_symbol;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!srst_n) begin
       count_cycle <= 1'b0;
       count_symbol <= 1'b0;

@@ -69,21 +69,11 @@ module ncm_rxlev (
     .sample_q     (sample_q)
   );
 
-  // Datapath clock gate
-  logic [2:0] state;
-  logic       gclk;
-
-  ncm_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (meas_start || (state != IDLE)),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
-
   // Gap and command inputs
-  logic gap;
-  logic running;
-  logic stop;
+  logic [2:0] state;
+  logic       gap;
+  logic       running;
+  logic       stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,6 +86,23 @@ module ncm_rxlev (
   assign running = (state != IDLE);
   assign stop    = running && (meas_abort || !gap);
 
+  // Dwell clock gate
+  logic db_valid;
+  logic dwell_enable;
+  logic dwell_clk;
+
+  // Open the gate for a start, a sample or the end of a dwell, a window result, and the edge after a done or strobe
+  // pulse, which clears it. Between samples of a dwell it stays closed.
+  assign dwell_enable = (meas_start && !running) || (sample_valid && running) || stop || db_valid || (state == CLOSE) ||
+                        meas_done || seq_strobe;
+
+  ncm_clock_gate u_dwell_gate (
+    .clk         (clk),
+    .enable      (dwell_enable),
+    .test_enable (scan_en),
+    .gclk        (dwell_clk)
+  );
+
   // Settings held for the dwell
   logic [1:0]  mode;
   logic [7:0]  settle;
@@ -103,7 +110,7 @@ module ncm_rxlev (
   logic [7:0]  target;
   logic [7:0]  offset;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge dwell_clk) begin
     if (meas_start && !running) begin
       mode        <= meas_mode;
       settle      <= cfg_settle;
@@ -153,7 +160,6 @@ module ncm_rxlev (
   end
 
   // AGC step and level of the window
-  logic               db_valid;
   logic        [8:0]  db;
   logic signed [10:0] gain_error;
   logic signed [7:0]  gain_step;
@@ -171,7 +177,7 @@ module ncm_rxlev (
   assign level_next = level_raw[10] ? 6'd0 : (level_raw > 11'sd63) ? 6'd63 : level_raw[5:0];
 
   // Dwell control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       count         <= 8'd0;
@@ -309,7 +315,8 @@ module ncm_rxlev (
 
   ncm_rxlev_power u_power (
     .clk          (clk),
-    .gclk         (gclk),
+    .dwell_clk    (dwell_clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .flush        (stop || (meas_start && !running)),
     .sample_valid (power_valid),
@@ -331,7 +338,7 @@ module ncm_rxlev (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge dwell_clk) begin
     if (write_sample) begin
       cap_wr_addr <= address;
       cap_wr_data <= {sample_q, sample_i};

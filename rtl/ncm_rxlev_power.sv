@@ -1,7 +1,8 @@
 // Window power and level in quarter-dB
 module ncm_rxlev_power (
   input  logic        clk,
-  input  logic        gclk,
+  input  logic        dwell_clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        flush,
 
@@ -32,8 +33,6 @@ module ncm_rxlev_power (
       split_first  <= 1'b0;
       split_last   <= 1'b0;
       energy_valid <= 1'b0;
-      energy_first <= 1'b0;
-      energy_last  <= 1'b0;
       power_done   <= 1'b0;
       norm_done    <= 1'b0;
       db_valid     <= 1'b0;
@@ -48,13 +47,22 @@ module ncm_rxlev_power (
       split_first  <= sample_first;
       split_last   <= sample_last;
       energy_valid <= split_valid;
-      energy_first <= split_first;
-      energy_last  <= split_last;
       power_done   <= energy_valid && energy_last;
       norm_done    <= power_done;
       db_valid     <= norm_done;
     end
   end
+
+  // Pipeline clock gate
+  logic power_clk;
+
+  // Open the gate only while a sample or a window result is in the stages after the squares
+  ncm_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (split_valid || energy_valid || power_done || norm_done),
+    .test_enable (scan_en),
+    .gclk        (power_clk)
+  );
 
   // Square in halves: x = 64 * high + low, so x*x = 4096 * high^2 + 128 * high*low + low^2
   logic signed [5:0]  i_high;
@@ -73,7 +81,7 @@ module ncm_rxlev_power (
   assign i_low  = {1'b0, sample_i[5:0]};
   assign q_low  = {1'b0, sample_q[5:0]};
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge dwell_clk) begin
     if (sample_valid) begin
       i_high_square <= 11'(i_high * i_high);
       q_high_square <= 11'(q_high * q_high);
@@ -133,8 +141,10 @@ module ncm_rxlev_power (
   assign third_level  = compress(first_level[31:0], first_level[63:32], second_level[31:0]);
   assign fourth_level = compress(third_level[31:0], third_level[63:32], second_level[63:32]);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge power_clk) begin
     if (split_valid) begin
+      energy_first <= split_first;
+      energy_last  <= split_last;
       energy_sum   <= fourth_level[31:0];
       energy_carry <= fourth_level[63:32];
     end
@@ -148,7 +158,7 @@ module ncm_rxlev_power (
   assign power_base  = energy_first ? 32'd0 : power;
   assign power_terms = compress(power_base, energy_sum, energy_carry);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge power_clk) begin
     if (energy_valid) begin
       power <= add_blocks(power_terms[31:0], power_terms[63:32]);
     end
@@ -174,7 +184,7 @@ module ncm_rxlev_power (
   assign normalized  = power << (5'd31 - lead);
   assign octave_wide = {1'b0, lead} - 6'd5 - {4'd0, window_code};
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge power_clk) begin
     if (power_done) begin
       octave   <= octave_wide[4:0];
       mantissa <= normalized[30:27];
@@ -236,7 +246,7 @@ module ncm_rxlev_power (
     endcase
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge power_clk) begin
     if (norm_done) begin
       db <= silent ? 9'd0 : octave_db + {5'd0, mantissa_db};
     end

@@ -115,6 +115,11 @@ module ncm_sched (
 
   state_t state;
 
+  // Gated clocks
+  logic bank_clk;
+  logic table_clk;
+  logic job_clk;
+
   // Input registers and reset views
   logic gap;
   logic host_ready;
@@ -154,15 +159,22 @@ module ncm_sched (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bcch_copy <= 1'b0;
+    end else begin
+      bcch_copy <= bcch_gen;
+    end
+  end
+
+  // The list copies run on the bank clock, whose enable covers every cycle in which a toggle differs from its copy
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gen_copy   <= 32'd0;
       clear_copy <= 1'b0;
       count_copy <= 6'd0;
-      bcch_copy  <= 1'b0;
     end else begin
       gen_copy   <= ba_gen;
       clear_copy <= ba_clear_gen;
       count_copy <= ba_count;
-      bcch_copy  <= bcch_gen;
     end
   end
 
@@ -221,7 +233,6 @@ module ncm_sched (
   assign dwell_commit = (state == DWELL_RUN) & meas_done & meas_ok & ~work_stale;
 
   // Per-entry gain and valid-period count on a gated clock
-  logic bank_clk;
   logic bank_enable;
 
   assign bank_enable = list_wipe | (|entry_written) | (ba_count != count_copy) | dwell_commit;
@@ -312,7 +323,7 @@ module ncm_sched (
   logic [8:0] level_sum;
   logic [3:0] average_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid    <= 1'b0;
       read_step     <= 3'd0;
@@ -342,7 +353,7 @@ module ncm_sched (
   assign divide_start = (state == AVERAGE_DRAIN) & ~read_valid & ~data_valid;
 
   ncm_sched_divide u_divide (
-    .clk     (clk),
+    .clk     (table_clk),
     .rst_n   (rst_n),
     .start   (divide_start),
     .sum     (level_sum),
@@ -351,13 +362,14 @@ module ncm_sched (
     .average (average)
   );
 
-  // Result tables on a gated clock
-  logic table_clk;
+  // Result tables, averaging pass and period counters on a gated clock
   logic table_enable;
   logic rank_clear;
   logic rank_insert;
+  logic average_go;
 
-  assign table_enable = ~srst_n | in_pass | (state == PERIOD_END);
+  assign table_enable = ~srst_n | average_go | in_pass | (state == PERIOD_END) | (state == REPORT)
+                      | (state == RECONF_SELECT);
   assign rank_clear   = (state == AVERAGE_READ) & (average_entry == 5'd0) & (average_step == 3'd0);
   assign rank_insert  = (state == AVERAGE_DIVIDE) & divide_done & (average_count != 4'd0);
 
@@ -548,49 +560,35 @@ module ncm_sched (
     endcase
   end
 
+  // Decide what IDLE starts, in priority order
+  logic reconf_drop;
+  logic idle_ready;
+  logic reconf_go;
+  logic bcch_go;
+  logic dwell_go;
+  logic launch;
+
+  assign reconf_drop = (state == IDLE) & reconf_pending & ~(ctrl_reconf & running & reconf_live);
+  assign idle_ready  = (state == IDLE) & ~reconf_drop & ~report_waiting;
+  assign reconf_go   = idle_ready & reconf_pending & gap;
+  assign bcch_go     = idle_ready & ~reconf_pending & ~bcch_discard & bcch_busy & gap;
+  assign average_go  = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry >= ba_count);
+  assign dwell_go    = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry < ba_count) & gap;
+  assign launch      = reconf_go | bcch_go | dwell_go;
+
+  // Sequence and command strobes on the free-running clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      next_entry       <= 6'd0;
-      work_entry       <= 5'd0;
-      stale            <= 1'b0;
-      average_entry    <= 5'd0;
-      average_step     <= 3'd0;
-      period           <= 8'd0;
-      report_period    <= 8'd0;
-      report_word      <= 3'd0;
-      reconf_entry     <= 5'd0;
-      reconf_pending   <= 1'b0;
-      job_kind         <= JOB_RECONF;
-      job_arfcn        <= 10'd0;
-      fail_reason      <= 2'd0;
-      burst            <= 2'd0;
-      soft_block       <= 1'b0;
-      sch_pos_held     <= 11'd0;
-      freq_held        <= 16'd0;
-      dec_ok_held      <= 1'b0;
-      bsic_held        <= 6'd0;
-      fn_held          <= 19'd0;
-      dec_cancel       <= 1'b0;
-      meas_start       <= 1'b0;
-      meas_mode        <= 2'd0;
-      meas_arfcn       <= 10'd0;
-      meas_gain        <= 6'd0;
-      meas_offset      <= 13'd0;
-      meas_abort       <= 1'b0;
-      sync_start       <= 1'b0;
-      eq_start         <= 1'b0;
-      eq_sch           <= 1'b0;
-      eq_tsc           <= 3'd0;
-      eq_base          <= 11'd0;
-      eq_soft_base     <= 10'd0;
-      dec_start        <= 1'b0;
-      dec_sch          <= 1'b0;
-      dec_soft_base    <= 10'd0;
-      dec_ba_index     <= 5'd0;
-      dec_arfcn        <= 10'd0;
-      dec_sch_pos      <= 11'd0;
-      dec_freq         <= 16'd0;
+      state          <= IDLE;
+      next_entry     <= 6'd0;
+      stale          <= 1'b0;
+      reconf_pending <= 1'b0;
+      dec_cancel     <= 1'b0;
+      meas_start     <= 1'b0;
+      meas_abort     <= 1'b0;
+      sync_start     <= 1'b0;
+      eq_start       <= 1'b0;
+      dec_start      <= 1'b0;
     end else begin
       meas_start <= 1'b0;
       meas_abort <= 1'b0;
@@ -615,50 +613,19 @@ module ncm_sched (
 
       case (state)
         IDLE: begin
-          if (reconf_pending & ~(ctrl_reconf & running & reconf_live)) begin
+          if (reconf_drop) begin
             reconf_pending <= 1'b0;
-          end else if (report_waiting) begin
-            state <= IDLE;
-          end else if (reconf_pending & gap) begin
-            meas_start  <= 1'b1;
-            meas_mode   <= 2'd1;
-            meas_arfcn  <= select_arfcn;
-            meas_gain   <= select_gain;
-            job_kind    <= JOB_RECONF;
-            job_arfcn   <= select_arfcn;
-            work_entry  <= select_entry;
-            stale       <= 1'b0;
-            state       <= CAPTURE_RUN;
-          end else if (reconf_pending) begin
-            state <= IDLE;
-          end else if (bcch_discard) begin
-            state <= IDLE;
-          end else if (bcch_busy & gap) begin
-            meas_start  <= 1'b1;
-            meas_mode   <= 2'd2;
-            meas_arfcn  <= select_arfcn;
-            meas_gain   <= select_gain;
-            meas_offset <= bcch_offset_held;
-            job_kind    <= JOB_BCCH;
-            job_arfcn   <= select_arfcn;
-            work_entry  <= select_entry;
-            burst       <= 2'd0;
-            stale       <= 1'b0;
-            state       <= CAPTURE_RUN;
-          end else if (bcch_busy) begin
-            state <= IDLE;
-          end else if (running & (next_entry >= ba_count)) begin
-            average_entry <= 5'd0;
-            average_step  <= 3'd0;
-            state         <= AVERAGE_READ;
-          end else if (running & gap) begin
+          end
+          if (launch) begin
             meas_start <= 1'b1;
-            meas_mode  <= 2'd0;
-            meas_arfcn <= select_arfcn;
-            meas_gain  <= select_gain;
-            work_entry <= select_entry;
             stale      <= 1'b0;
-            state      <= DWELL_RUN;
+          end
+          if (reconf_go | bcch_go) begin
+            state <= CAPTURE_RUN;
+          end else if (average_go) begin
+            state <= AVERAGE_READ;
+          end else if (dwell_go) begin
+            state <= DWELL_RUN;
           end
         end
 
@@ -672,7 +639,6 @@ module ncm_sched (
         end
 
         AVERAGE_READ: begin
-          average_step <= average_step + 3'd1;
           if (average_step == 3'd7) begin
             state <= AVERAGE_DRAIN;
           end
@@ -686,7 +652,6 @@ module ncm_sched (
 
         AVERAGE_DIVIDE: begin
           if (divide_done) begin
-            average_entry <= average_entry + 5'd1;
             if (average_entry == 5'd31) begin
               state <= PERIOD_END;
             end else begin
@@ -696,32 +661,22 @@ module ncm_sched (
         end
 
         PERIOD_END: begin
-          report_period <= period;
-          period        <= period + 8'd1;
-          next_entry    <= 6'd0;
-          report_word   <= 3'd0;
-          state         <= REPORT;
+          next_entry <= 6'd0;
+          state      <= REPORT;
         end
 
         REPORT: begin
-          if (rep_ready) begin
-            report_word <= report_word + 3'd1;
-            if (report_word == 3'd6) begin
-              if (ctrl_reconf & running & (ranked != 3'd0)) begin
-                state <= RECONF_SELECT;
-              end else begin
-                state <= IDLE;
-              end
+          if (rep_ready & (report_word == 3'd6)) begin
+            if (ctrl_reconf & running & (ranked != 3'd0)) begin
+              state <= RECONF_SELECT;
+            end else begin
+              state <= IDLE;
             end
           end
         end
 
-        // Find the period number modulo the ranked count by repeated subtraction
         RECONF_SELECT: begin
-          if (report_period >= {5'd0, ranked}) begin
-            report_period <= report_period - {5'd0, ranked};
-          end else begin
-            reconf_entry   <= slot_index[5*report_period[2:0] +: 5];
+          if (report_period < {5'd0, ranked}) begin
             reconf_pending <= 1'b1;
             state          <= IDLE;
           end
@@ -738,12 +693,8 @@ module ncm_sched (
               sync_start <= 1'b1;
               state      <= SYNC_RUN;
             end else begin
-              eq_start     <= 1'b1;
-              eq_sch       <= 1'b0;
-              eq_tsc       <= bcch_tsc_held;
-              eq_base      <= {burst, 9'd0};
-              eq_soft_base <= {soft_block, 9'd0};
-              state        <= EQ_RUN;
+              eq_start <= 1'b1;
+              state    <= EQ_RUN;
             end
           end
         end
@@ -754,16 +705,10 @@ module ncm_sched (
               reconf_pending <= 1'b0;
               state          <= IDLE;
             end else if (fcch_found & sch_found) begin
-              sch_pos_held <= sch_pos;
-              freq_held    <= fcch_freq;
-              eq_start     <= 1'b1;
-              eq_sch       <= 1'b1;
-              eq_base      <= sch_pos - SCH_TS_OFFSET;
-              eq_soft_base <= {soft_block, 9'd0};
-              state        <= EQ_RUN;
+              eq_start <= 1'b1;
+              state    <= EQ_RUN;
             end else begin
-              fail_reason <= fcch_found ? 2'd2 : 2'd1;
-              state       <= FAILURE_REPORT;
+              state <= FAILURE_REPORT;
             end
           end
         end
@@ -774,10 +719,7 @@ module ncm_sched (
               reconf_pending <= 1'b0;
               state          <= IDLE;
             end else if ((job_kind == JOB_BCCH) & (burst != 2'd3)) begin
-              burst        <= next_burst;
-              eq_start     <= 1'b1;
-              eq_base      <= {next_burst, 9'd0};
-              eq_soft_base <= {soft_block, 9'd0} + 10'd114 * {8'd0, next_burst};
+              eq_start <= 1'b1;
             end else begin
               state <= DECODE_WAIT;
             end
@@ -789,16 +731,9 @@ module ncm_sched (
             reconf_pending <= 1'b0;
             state          <= IDLE;
           end else if (~dec_busy) begin
-            dec_start     <= 1'b1;
-            dec_cancel    <= 1'b0;
-            dec_sch       <= job_kind == JOB_RECONF;
-            dec_soft_base <= {soft_block, 9'd0};
-            dec_ba_index  <= work_entry;
-            dec_arfcn     <= job_arfcn;
-            dec_sch_pos   <= (job_kind == JOB_RECONF) ? sch_pos_held : 11'd0;
-            dec_freq      <= (job_kind == JOB_RECONF) ? freq_held : 16'd0;
-            soft_block    <= ~soft_block;
-            state         <= DECODE_RUN;
+            dec_start  <= 1'b1;
+            dec_cancel <= 1'b0;
+            state      <= DECODE_RUN;
           end
         end
 
@@ -808,10 +743,7 @@ module ncm_sched (
               reconf_pending <= 1'b0;
               state          <= IDLE;
             end else begin
-              dec_ok_held <= dec_ok;
-              bsic_held   <= dec_bsic;
-              fn_held     <= dec_fn;
-              state       <= DECODE_SEND;
+              state <= DECODE_SEND;
             end
           end
         end
@@ -842,8 +774,170 @@ module ncm_sched (
     end
   end
 
+  // Averaging pass and period counters on the table clock
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_entry <= 5'd0;
+      average_step  <= 3'd0;
+      period        <= 8'd0;
+      report_period <= 8'd0;
+      report_word   <= 3'd0;
+      reconf_entry  <= 5'd0;
+    end else begin
+      if (average_go) begin
+        average_entry <= 5'd0;
+        average_step  <= 3'd0;
+      end
+
+      if (state == AVERAGE_READ) begin
+        average_step <= average_step + 3'd1;
+      end
+
+      if ((state == AVERAGE_DIVIDE) & divide_done) begin
+        average_entry <= average_entry + 5'd1;
+      end
+
+      if (state == PERIOD_END) begin
+        report_period <= period;
+        period        <= period + 8'd1;
+        report_word   <= 3'd0;
+      end
+
+      if ((state == REPORT) & rep_ready) begin
+        report_word <= report_word + 3'd1;
+      end
+
+      // Find the period number modulo the ranked count by repeated subtraction
+      if (state == RECONF_SELECT) begin
+        if (report_period >= {5'd0, ranked}) begin
+          report_period <= report_period - {5'd0, ranked};
+        end else begin
+          reconf_entry <= slot_index[5*report_period[2:0] +: 5];
+        end
+      end
+    end
+  end
+
+  // Job fields on their own gated clock
+  // The gate opens in the cycles that can load a field: a job start, the end of each step, the decoder hand-over,
+  // a new BCCH command and the SCH result. It also opens while srst_n is low, because sch_result takes a synchronous
+  // clear.
+  logic job_enable;
+  logic step_end;
+
+  assign step_end = ((state == CAPTURE_RUN) & meas_done) | ((state == SYNC_RUN) & sync_done)
+                  | ((state == EQ_RUN) & eq_done) | (state == DECODE_WAIT) | ((state == DECODE_RUN) & dec_done);
+  assign job_enable = ~srst_n | launch | step_end | bcch_accept | reconf_sch_done;
+
+  ncm_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_entry    <= 5'd0;
+      job_kind      <= JOB_RECONF;
+      job_arfcn     <= 10'd0;
+      fail_reason   <= 2'd0;
+      burst         <= 2'd0;
+      soft_block    <= 1'b0;
+      sch_pos_held  <= 11'd0;
+      freq_held     <= 16'd0;
+      dec_ok_held   <= 1'b0;
+      bsic_held     <= 6'd0;
+      fn_held       <= 19'd0;
+      meas_mode     <= 2'd0;
+      meas_arfcn    <= 10'd0;
+      meas_gain     <= 6'd0;
+      meas_offset   <= 13'd0;
+      eq_sch        <= 1'b0;
+      eq_tsc        <= 3'd0;
+      eq_base       <= 11'd0;
+      eq_soft_base  <= 10'd0;
+      dec_sch       <= 1'b0;
+      dec_soft_base <= 10'd0;
+      dec_ba_index  <= 5'd0;
+      dec_arfcn     <= 10'd0;
+      dec_sch_pos   <= 11'd0;
+      dec_freq      <= 16'd0;
+    end else begin
+      // Take the fields of a new job
+      if (reconf_go) begin
+        meas_mode  <= 2'd1;
+        meas_arfcn <= select_arfcn;
+        meas_gain  <= select_gain;
+        job_kind   <= JOB_RECONF;
+        job_arfcn  <= select_arfcn;
+        work_entry <= select_entry;
+      end else if (bcch_go) begin
+        meas_mode   <= 2'd2;
+        meas_arfcn  <= select_arfcn;
+        meas_gain   <= select_gain;
+        meas_offset <= bcch_offset_held;
+        job_kind    <= JOB_BCCH;
+        job_arfcn   <= select_arfcn;
+        work_entry  <= select_entry;
+        burst       <= 2'd0;
+      end else if (dwell_go) begin
+        meas_mode  <= 2'd0;
+        meas_arfcn <= select_arfcn;
+        meas_gain  <= select_gain;
+        work_entry <= select_entry;
+      end
+
+      // Equalize the first BCCH burst
+      if ((state == CAPTURE_RUN) & meas_done & ~work_stale & meas_ok & (job_kind == JOB_BCCH)) begin
+        eq_sch       <= 1'b0;
+        eq_tsc       <= bcch_tsc_held;
+        eq_base      <= {burst, 9'd0};
+        eq_soft_base <= {soft_block, 9'd0};
+      end
+
+      // Keep the SCH position and frequency, or the failure cause
+      if ((state == SYNC_RUN) & sync_done & ~work_stale) begin
+        if (fcch_found & sch_found) begin
+          sch_pos_held <= sch_pos;
+          freq_held    <= fcch_freq;
+          eq_sch       <= 1'b1;
+          eq_base      <= sch_pos - SCH_TS_OFFSET;
+          eq_soft_base <= {soft_block, 9'd0};
+        end else begin
+          fail_reason <= fcch_found ? 2'd2 : 2'd1;
+        end
+      end
+
+      // Step to the next BCCH burst
+      if ((state == EQ_RUN) & eq_done & ~work_stale & (job_kind == JOB_BCCH) & (burst != 2'd3)) begin
+        burst        <= next_burst;
+        eq_base      <= {next_burst, 9'd0};
+        eq_soft_base <= {soft_block, 9'd0} + 10'd114 * {8'd0, next_burst};
+      end
+
+      // Hand the message to the decoder
+      if ((state == DECODE_WAIT) & ~work_stale & ~dec_busy) begin
+        dec_sch       <= job_kind == JOB_RECONF;
+        dec_soft_base <= {soft_block, 9'd0};
+        dec_ba_index  <= work_entry;
+        dec_arfcn     <= job_arfcn;
+        dec_sch_pos   <= (job_kind == JOB_RECONF) ? sch_pos_held : 11'd0;
+        dec_freq      <= (job_kind == JOB_RECONF) ? freq_held : 16'd0;
+        soft_block    <= ~soft_block;
+      end
+
+      // Keep the decoded SCH fields
+      if ((state == DECODE_RUN) & dec_done & ~work_stale) begin
+        dec_ok_held <= dec_ok;
+        bsic_held   <= dec_bsic;
+        fn_held     <= dec_fn;
+      end
+    end
+  end
+
   // BCCH command fields, held while the command is served
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       bcch_entry_held  <= 5'd0;
       bcch_tsc_held    <= 3'd0;
@@ -877,7 +971,7 @@ module ncm_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (!srst_n) begin
       sch_result <= 64'd0;
     end else if (reconf_sch_done) begin

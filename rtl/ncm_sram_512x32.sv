@@ -1,6 +1,7 @@
 // Capture bank, 512 x 32
 module ncm_sram_512x32 (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        test_mode,
   input  logic        cs,
   input  logic        we,
@@ -15,8 +16,10 @@ module ncm_sram_512x32 (
   logic        mem_clk;
 
   // Clock the macro only at the edges that select it
+  // The gate takes the free-running clock, so that the macro clock passes one gate and not two. Every select lies
+  // inside the enable of the gate that clocks the read-data register.
   ncm_clock_gate u_mem_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (cs),
     .test_enable (test_mode),
     .gclk        (mem_clk)

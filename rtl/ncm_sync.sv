@@ -46,14 +46,18 @@ module ncm_sync #(
   } state_t;
 
   state_t state;
-  logic   gclk;
+  logic   control_clk;
+  logic   window_clk;
+  logic   score_clk;
 
-  // Unit clock gate
-  ncm_clock_gate u_clock_gate (
+  // Control clock gate
+  // Keep it open for one edge after the search, which clears sync_done, and while the synchronous clear of
+  // perf_sch_cycles is asserted.
+  ncm_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (sync_start | sync_busy),
+    .enable      (sync_start | sync_busy | sync_done | ~srst_n),
     .test_enable (scan_en),
-    .gclk        (gclk)
+    .gclk        (control_clk)
   );
 
   assign sync_busy = state != IDLE;
@@ -81,7 +85,7 @@ module ncm_sync #(
   assign fifo_ready = fifo_count != 3'd0;
   assign fifo_head  = fifo_data[fifo_read];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge score_clk) begin
     if (rd_valid) begin
       fifo_data[fifo_write] <= {rd_q, rd_i};
     end
@@ -111,7 +115,7 @@ module ncm_sync #(
   assign advance     = lag_mode && (!last_phase || fifo_ready || lag_stop);
   assign shift       = fifo_ready && (filling || (lag_mode && last_phase && !lag_stop));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_left  <= 12'd0;
       rd_addr    <= 11'd0;
@@ -185,7 +189,15 @@ module ncm_sync #(
   assign window_i_next = shift ? {fifo_head[12:0], window_i[63:1]} : window_i;
   assign window_q_next = shift ? {fifo_head[25:13], window_q[63:1]} : window_q;
 
-  always_ff @(posedge gclk) begin
+  // Clock the window only at a shift
+  ncm_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window_i <= window_i_next;
     window_q <= window_q_next;
   end
@@ -217,7 +229,8 @@ module ncm_sync #(
   assign clear_sums = (state == IDLE && sync_start) || pass_start;
 
   // Keep the middle sample and the one that leaves the window, masked until the pass has filled them
-  always_ff @(posedge gclk) begin
+  // They load with the window, because only the update that follows a shift reads them.
+  always_ff @(posedge window_clk) begin
     middle_i_0      <= loaded >= 7'd32 ? $signed(window_i[32]) : 13'sd0;
     middle_q_0      <= loaded >= 7'd32 ? $signed(window_q[32]) : 13'sd0;
     dropped_i_0     <= window_full ? $signed(window_i[0]) : 13'sd0;
@@ -226,7 +239,7 @@ module ncm_sync #(
   end
 
   // Form the changes, with the new sample now in slot 63, and zero them between shifts
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge score_clk) begin
     if (update_0) begin
       first_step_i    <= 14'(middle_i_0) - 14'(dropped_i_0);
       first_step_q    <= 14'(middle_q_0) - 14'(dropped_q_0);
@@ -244,8 +257,8 @@ module ncm_sync #(
     end
   end
 
-  // Apply the changes in every cycle
-  always_ff @(posedge gclk) begin
+  // Apply the changes
+  always_ff @(posedge score_clk) begin
     if (clear_sums) begin
       first_i  <= 18'sd0;
       first_q  <= 18'sd0;
@@ -288,7 +301,7 @@ module ncm_sync #(
   assign fcch_pending  = update_0 || update_1 || score_2 || fcch_valid_1 || fcch_valid_2 || fcch_valid_3;
 
   // Compare 16 times the coherent sum with 13 times the level
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge score_clk) begin
     half_first_1   <= magnitude_sum18(first_i, first_q);
     half_second_1  <= magnitude_sum18(second_i, second_q);
     level_twelve_1 <= {1'b0, level, 3'd0} + {2'd0, level, 2'd0};
@@ -298,7 +311,7 @@ module ncm_sync #(
     passing_3      <= {coherent_2, 4'd0} > threshold_2;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_0     <= 1'b0;
       update_1     <= 1'b0;
@@ -396,7 +409,7 @@ module ncm_sync #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge control_clk) begin
     pair_i <= pair_i_next;
     pair_q <= pair_q_next;
   end
@@ -427,7 +440,7 @@ module ncm_sync #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge control_clk) begin
     if (advance) begin
       group_sum_i   <= group_sum_i_next;
       group_sum_q   <= group_sum_q_next;
@@ -450,11 +463,14 @@ module ncm_sync #(
   assign {total_carry_i, total_sum_i} = carry_save(sch_first_1 ? SCH_ONES : correlation_i, group_sum_i, group_carry_i);
   assign {total_carry_q, total_sum_q} = carry_save(sch_first_1 ? SCH_ONES : correlation_q, group_sum_q, group_carry_q);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge control_clk) begin
     if (sch_valid_1) begin
       correlation_i <= total_sum_i + total_carry_i;
       correlation_q <= total_sum_q + total_carry_q;
     end
+  end
+
+  always_ff @(posedge score_clk) begin
     if (sch_valid_1 && sch_last_1) begin
       level_sch_2 <= level;
     end
@@ -466,7 +482,7 @@ module ncm_sync #(
   logic [22:0] limit_3;
   logic        sch_valid_3;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge score_clk) begin
     if (sch_valid_2) begin
       magnitude_3 <= magnitude_sum20(correlation_i, correlation_q);
       limit_3     <= {1'b0, level_sch_2, 2'd0} + 23'(level_sch_2);
@@ -483,19 +499,14 @@ module ncm_sync #(
   logic        scan_done;
   logic [19:0] search_cycles;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sch_valid_1    <= 1'b0;
-      sch_first_1    <= 1'b0;
-      sch_last_1     <= 1'b0;
-      sch_valid_2    <= 1'b0;
-      sch_valid_3    <= 1'b0;
-      sch_index      <= 11'd0;
-      best_magnitude <= 20'd0;
-      best_limit     <= 23'd0;
-      best_lag       <= 11'd0;
-      sch_complete   <= 1'b0;
-      search_cycles  <= 20'd0;
+      sch_valid_1   <= 1'b0;
+      sch_first_1   <= 1'b0;
+      sch_last_1    <= 1'b0;
+      sch_valid_2   <= 1'b0;
+      sch_valid_3   <= 1'b0;
+      search_cycles <= 20'd0;
     end else begin
       sch_valid_1 <= advance;
       sch_first_1 <= phase == '0;
@@ -509,30 +520,38 @@ module ncm_sync #(
       end else if (state == SCAN && !sch_complete) begin
         search_cycles <= search_cycles + 20'd1;
       end
+    end
+  end
 
-      // Keep the first maximum
-      if (state == IDLE && sync_start) begin
-        sch_index      <= 11'd0;
-        best_magnitude <= 20'd0;
-        best_limit     <= 23'd0;
-        best_lag       <= 11'd0;
-        sch_complete   <= 1'b0;
-      end else if (sch_valid_3) begin
-        sch_index <= sch_index + 11'd1;
-        if (magnitude_3 > best_magnitude) begin
-          best_magnitude <= magnitude_3;
-          best_limit     <= limit_3;
-          best_lag       <= sch_index;
-        end
-        if (sch_index == 11'(LAST_LAG)) begin
-          sch_complete <= 1'b1;
-        end
+  // Keep the first maximum
+  always_ff @(posedge score_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sch_index      <= 11'd0;
+      best_magnitude <= 20'd0;
+      best_limit     <= 23'd0;
+      best_lag       <= 11'd0;
+      sch_complete   <= 1'b0;
+    end else if (state == IDLE && sync_start) begin
+      sch_index      <= 11'd0;
+      best_magnitude <= 20'd0;
+      best_limit     <= 23'd0;
+      best_lag       <= 11'd0;
+      sch_complete   <= 1'b0;
+    end else if (sch_valid_3) begin
+      sch_index <= sch_index + 11'd1;
+      if (magnitude_3 > best_magnitude) begin
+        best_magnitude <= magnitude_3;
+        best_limit     <= limit_3;
+        best_lag       <= sch_index;
+      end
+      if (sch_index == 11'(LAST_LAG)) begin
+        sch_complete <= 1'b1;
       end
     end
   end
 
   // Search cycle counter for software
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!srst_n) begin
       perf_sch_cycles <= 32'd0;
     end else if (sch_valid_3 && sch_index == 11'(LAST_LAG)) begin
@@ -556,7 +575,7 @@ module ncm_sync #(
   assign angle_q     = state == REFILL ? first_q : second_q;
 
   ncm_sync_cordic u_cordic (
-    .clk      (gclk),
+    .clk      (score_clk),
     .rst_n    (rst_n),
     .load     (angle_load),
     .vector_i (angle_i),
@@ -569,7 +588,7 @@ module ncm_sync #(
   assign scan_done  = state == SCAN && sch_complete && !fcch_pending;
   assign pass_start = scan_done && fcch_any;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       sync_done   <= 1'b0;
@@ -626,6 +645,22 @@ module ncm_sync #(
       endcase
     end
   end
+
+  // Score clock gate
+  // Each term is the load condition of registers on this clock, one cycle ahead: queue writes, the changes and the
+  // sums after a shift, the three FCCH score stages, the lag magnitude, limit and maximum, and the vector angle.
+  logic score_enable;
+
+  assign score_enable = rd_valid | clear_sums | update_0 | update_1 | score_2 | fcch_valid_1 | fcch_valid_2
+                      | (sch_valid_1 & sch_last_1) | sch_valid_2 | sch_valid_3 | refill_done
+                      | (state == ANGLE_FIRST) | (state == ANGLE_SECOND);
+
+  ncm_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_enable),
+    .test_enable (scan_en),
+    .gclk        (score_clk)
+  );
 
   // Carry-save adder, returning the carry row above the sum row
   function automatic logic [39:0] carry_save(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);

@@ -70,7 +70,7 @@ module rxlev_miter (
    && `SAME(meas_busy) && `SAME(meas_done) && `SAME(meas_ok) && `SAME(meas_level) && `SAME(meas_gain_out)
    && `SAME(seq_gain) && `SAME(seq_arfcn) && `SAME(seq_strobe)
    && `SAME(cap_wr_en) && `SAME(cap_wr_addr) && `SAME(cap_wr_data)
-   && `SAME(u_gate.u_cell.enable_latched)
+   && `SAME(u_dwell_gate.u_cell.enable_latched) && `SAME(u_power.u_power_gate.u_cell.enable_latched)
    && `SAME(u_power.split_valid) && `SAME(u_power.split_first) && `SAME(u_power.split_last)
    && `SAME(u_power.energy_valid) && `SAME(u_power.energy_first) && `SAME(u_power.energy_last)
    && `SAME(u_power.power_done) && `SAME(u_power.norm_done) && `SAME(u_power.db_valid)
