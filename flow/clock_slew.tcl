@@ -32,7 +32,7 @@ proc split_clock_net {net pieces} {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {![[$iterm getInst] isDoNotTouch]} {
-      # A dont_touch sink (an SRAM's own clock buffer) keeps its driver
+      # A dont_touch sink, such as an SRAM's clock gate, keeps its driver
       lassign [$iterm getAvgXY] - x y
       lappend sinks [list $iterm $x $y]
     }

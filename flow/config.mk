@@ -118,10 +118,11 @@ CTS_OFFSET_GOAL     = 0.1
 CTS_RF_RADIUS       = 150
 # Registers farther than this many um from their leaf buffer get a clone of it
 CTS_LEAF_REACH      = 150
-# hclk is delayed by coarse cells down to an offset of 0.6 ns from core_clk at the crossing, then by fine ones to 0.1 ns
+# hclk is delayed by coarse cells down to an offset of 1.0 ns from core_clk at the crossing, then by fine ones to 0.1 ns
+# A coarse cell adds about 0.99 ns at ss, so it is used only where it cannot put hclk behind core_clk.
 HCLK_DELAY_CELL     = sky130_fd_sc_hd__clkdlybuf4s50_2
 HCLK_FINE_CELL      = sky130_fd_sc_hd__clkbuf_2
-HCLK_COARSE_OFFSET  = 0.6
+HCLK_COARSE_OFFSET  = 1.0
 HCLK_OFFSET         = 0.1
 SETUP_REPAIR_PASSES = 20
 HOLD_MARGIN         = 0.15

@@ -20,6 +20,15 @@ proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+# Place a cell at a point, kept inside the core
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$::core_area xMin]), [$::core_area xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$::core_area yMin]), [$::core_area yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Add a clock buffer at a point, driven from a net, and return its output net
 proc add_buffer {name input x y {master ""}} {
   if {$master eq ""} {
@@ -30,10 +39,7 @@ proc add_buffer {name input x y {master ""}} {
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
-  set x [expr {min(max($x, [$::core_area xMin]), [$::core_area xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$::core_area yMin]), [$::core_area yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_at $buffer $x $y
   return $output
 }
 
@@ -73,19 +79,44 @@ proc clock_nets {start {cells {sdlclkp|dlclkp|clkbuf|buf|clkinv|inv}}} {
   return $found
 }
 
-# Take the SRAM clock pins off their nets, to hang them on the register tree once it is built
-set macro_clocks {}
+# Give a point just outside a macro's halo, off the edge that holds one of its pins, for a cell of a master
+proc beside_pin {pin master} {
+  set box [[$pin getInst] getBBox]
+  lassign [centre [$pin getBBox]] x y
+  set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - [$master getWidth]}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - [$master getHeight]}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]]]
+  return [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+}
+
+# Take each SRAM's clock gate off its clock net, to hang it on the register tree once that is built
+# The wrapper's gate (u_mem_gate) drives clk0 and stays there as the macro's own leaf driver beside the pin. Off the
+# net, it is never taken for a unit gate, cloned or given a branch, and the tree builder never sees it.
+set gate_master [$database findMaster $::env(CTS_GATE_CELL)]
+set sram_gates {}
 set macro_domains {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk0]
-  dict set macro_clocks $inst [[$iterm getNet] getName]
+  set pin [$inst findITerm clk0]
+  set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [[$pin getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+    error "clk0 of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  set source [[$gate findITerm CLK] getNet]
   foreach port {core_clk hclk rf_clk} {
-    if {[lsearch -exact [clock_nets [[$block findBTerm $port] getNet]] [$iterm getNet]] >= 0} {
+    if {[lsearch -exact [clock_nets [[$block findBTerm $port] getNet]] $source] >= 0} {
       dict set macro_domains $inst $port
     }
   }
-  $iterm disconnect
+  dict set sram_gates $inst [list $gate [$source getName]]
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $gate_master
+  place_at $gate {*}[beside_pin $pin $gate_master]
+  puts [format "%-32s clk0 on %s, taken off %s" [$inst getName] [$gate getName] [$source getName]]
 }
 
 # Buffer each clock at its pin, so that the port drives no long wire
@@ -213,7 +244,6 @@ foreach entry [spatial_groups $rf_sinks $::env(CTS_FREE_GROUP) $::env(CTS_RF_RAD
 # A gate is given the strongest drive and moved to the centre of its registers. A gate with more registers than
 # CTS_GATE_SPLIT, or spread wider than CTS_GROUP_RADIUS, is cloned, each copy with its own enable pins and its own
 # share of the registers, so that no subtree needs more than three levels or a long run at its leaves.
-set gate_master [$database findMaster $::env(CTS_GATE_CELL)]
 set branches {}
 set free {}
 foreach iterm [[dict get $pin_nets core_clk] getITerms] {
@@ -226,6 +256,9 @@ foreach iterm [[dict get $pin_nets core_clk] getITerms] {
   $inst swapMaster $gate_master
   set gclk [[$inst findITerm GCLK] getNet]
   set sinks [lmap sink [$gclk getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  if {![llength $sinks]} {
+    error "clock gate [$inst getName] has no registers once the SRAM gates are off its net"
+  }
   set copy 0
   foreach group [spatial_groups $sinks $::env(CTS_GATE_SPLIT) $::env(CTS_GROUP_RADIUS)] {
     lassign $group pins x y
@@ -421,19 +454,34 @@ foreach net [$block getNets] {
 }
 puts "$split leaf nets split"
 
-# Hang each SRAM clock pin on a buffer of its own beside the pin, driven like the nearest leaf of its own clock's tree
-# The SRAM clock pin is a large load, and on a shared leaf it made that leaf the latest in the tree. A macro behind a
-# clock gate stays behind that gate or one of its copies, which share its enable, and an ungated macro stays ungated.
-foreach inst [dict keys $macro_clocks] {
-  set original [$block findNet [dict get $macro_clocks $inst]]
-  if {$original eq [dict get $port_nets core_clk]} {
+# Give the net that drives a clock cell, at its buffer input or gate clock pin
+proc input_net {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Hang each SRAM's gate on the input net of the nearest leaf of its own branch
+# The gate stands where a sibling of that leaf's buffer would, so the macro is clocked with the registers around it
+# and the tree gains no level. An ungated macro takes the leaves of the free core_clk groups. A macro behind a unit
+# gate takes the leaves of that gate or of its copies, which share its enable.
+# The gate is slower than a leaf buffer, so clk0 trails its read registers by 0.04 to 0.11 ns at ss. A level higher it
+# would lead them by 0.3 to 0.4 ns and widen the skew, while the half-cycle read keeps over 5 ns, so it stays here.
+foreach inst [dict keys $sram_gates] {
+  lassign [dict get $sram_gates $inst] gate source_name
+  set source [$block findNet $source_name]
+  if {$source eq [dict get $port_nets core_clk]} {
     set starts [lmap net $leaf_nets {expr {[string match core_clk_free_* [$net getName]] ? $net : [continue]}}]
-  } elseif {$original eq [dict get $port_nets hclk]} {
+  } elseif {$source eq [dict get $port_nets hclk]} {
     set starts [list [dict get $pin_nets hclk]]
   } else {
-    set starts [list $original]
+    set starts [list $source]
     foreach net [$block getNets] {
-      if {[string match [$original getName]_copy* [$net getName]]} {
+      if {[string match ${source_name}_copy* [$net getName]]} {
         lappend starts $net
       }
     }
@@ -460,11 +508,15 @@ foreach inst [dict keys $macro_clocks] {
       }
     }
   }
-  set leaf [[$best getFirstOutput] getInst]
-  set parent [[$leaf findITerm A] getNet]
-  $pin connect [add_buffer [$inst getName]_clock $parent $pin_x $pin_y [$leaf getMaster]]
-  lappend hand_cells [$inst getName]_clock
-  puts [format "%-32s clk0 on a sibling of %s, %.0f um away" [$inst getName] [$best getName] [microns $best_distance]]
+  if {$best eq ""} {
+    error "no leaf of [$inst getName]'s branch below $source_name"
+  }
+  set feed [input_net [[$best getFirstOutput] getInst]]
+  [$gate findITerm CLK] connect $feed
+  $gate setDoNotTouch 1
+  lappend hand_cells [$gate getName]
+  puts [format "%-32s gate on %s, beside the leaf %s %.0f um away" [$inst getName] [$feed getName] [$best getName] \
+    [microns $best_distance]]
 }
 
 # Legalize the tree builder's buffers, so that the arrivals below are those of the final places
@@ -508,6 +560,26 @@ proc clock_arrival {pins} {
   return [list [lindex $times 0] $mean [lindex $times end] [llength $times]]
 }
 
+# Give the register and SRAM clock pins of a clock, or of every clock
+# STA takes an SRAM for a register through its timing checks at clk0, and a clk0 pin that it leaves out is added.
+proc clock_sinks {{clock ""}} {
+  if {$clock eq ""} {
+    set pins [all_registers -clock_pins]
+  } else {
+    set pins [all_registers -clock $clock -clock_pins]
+  }
+  set names {}
+  foreach pin $pins {
+    dict set names [get_full_name $pin] 1
+  }
+  dict for {inst domain} $::macro_domains {
+    if {($clock eq "" || $domain eq $clock) && ![dict exists $names [$inst getName]/clk0]} {
+      lappend pins [get_pins [$inst getName]/clk0]
+    }
+  }
+  return $pins
+}
+
 # Collect the flop clock pins on both sides of the hclk and core_clk crossing
 proc crossing_pins {from to} {
   set starts {}
@@ -543,7 +615,7 @@ unset_dont_touch [get_cells $hand_cells]
 # it, so the added delay scales with the corner like the rest of the tree and keeps the slew sharp.
 proc branch_pins {} {
   set found {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  foreach pin [clock_sinks core_clk] {
     set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
     while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
       set next "NULL"
@@ -654,20 +726,41 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Time the SRAM paths at the slow corner with derates: the half-cycle read from dout0 into the read registers, the
+# inputs at clk0, and the select at the gate's clock pin, which stands a level above the registers' leaves
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+proc worst_slack {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+set sram_slacks {}
+foreach inst [dict keys $sram_gates] {
+  set name [$inst getName]
+  set gate [lindex [dict get $sram_gates $inst] 0]
+  set inputs [get_pins -quiet [lmap pattern {addr0* din0* csb0 web0 wmask0*} {string cat $name/ $pattern}]]
+  set line [format "sram %-28s slack at ss: read %s ns, inputs %s ns, gate select %s ns" $name \
+    [worst_slack -through [get_pins $name/dout0*]] [worst_slack -to $inputs] [worst_slack -to [get_pins [$gate getName]/GATE]]]
+  puts $line
+  lappend sram_slacks $line
+}
+set macro_pins [get_pins [lmap inst [dict keys $sram_gates] {string cat [$inst getName] /dout0*}]]
+report_checks -path_delay max -through $macro_pins -format full_clock_expanded -fields {slew cap} -digits 3
+report_checks -path_delay max -to [get_pins [lmap entry [dict values $sram_gates] {string cat [[lindex $entry 0] getName] /GATE}]] \
+  -format full_clock_expanded -fields {slew cap} -digits 3
+report_worst_slack -max
+report_worst_slack -min
+
 # Report insertion and skew of each clock at the slow corner, SRAM clock pins included, without derates as the own
 # clock report reads them
-read_sdc $::env(FUNC_SDC)
 unset_timing_derate
 estimate_parasitics -placement
 set report [open $flow_dir/4_cts_clocks.rpt w]
 foreach clock {core_clk hclk rf_clk} {
-  set pins [all_registers -clock $clock -clock_pins]
-  dict for {inst domain} $macro_domains {
-    if {$domain eq $clock} {
-      lappend pins [get_pins [$inst getName]/clk0]
-    }
-  }
-  lassign [clock_arrival $pins] early mean late count
+  lassign [clock_arrival [clock_sinks $clock]] early mean late count
   set line [format "%-9s %5d sinks  insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $count $early $late $mean [expr {$late - $early}]]
   puts $line
   puts $report $line
@@ -675,7 +768,7 @@ foreach clock {core_clk hclk rf_clk} {
 
 # Report the core_clk sinks by the branch that roots them
 set groups {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
+foreach pin [clock_sinks core_clk] {
   set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
   while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
     set next "NULL"
@@ -696,13 +789,32 @@ dict for {root pins} $groups {
   puts $line
   puts $report $line
 }
-foreach inst [dict keys $macro_clocks] {
-  set line [format "  %-40s clk0 %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/clk0] arrival_max_rise]]
+
+# Report each SRAM's clock arrival, its gate's place and clock, and the clock of the registers that read it
+foreach inst [dict keys $sram_gates] {
+  set name [$inst getName]
+  set gate [lindex [dict get $sram_gates $inst] 0]
+  lassign [centre [[$inst findITerm clk0] getBBox]] pin_x pin_y
+  lassign [centre [$gate getBBox]] x y
+  set readers {}
+  foreach load [get_fanout -from [get_pins $name/dout0*] -endpoints_only -flat] {
+    lappend readers {*}[get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+  }
+  lassign [clock_arrival $readers] early - late count
+  set line [format "  %-40s clk0 %.3f ns, gate %s at (%.0f, %.0f) %.0f um from the pin, CLK %.3f ns with %.3f ns slew, %d read registers %.3f to %.3f ns" \
+    $name [get_property [get_pins $name/clk0] arrival_max_rise] [[$gate getMaster] getName] [microns $x] [microns $y] \
+    [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] \
+    [get_property [get_pins [$gate getName]/CLK] slew_max] $count $early $late]
   puts $line
   puts $report $line
 }
+foreach line $sram_slacks {
+  puts $report $line
+}
+
+# Give the worst slew at the register and SRAM clock pins
 set worst 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sinks] {
   if {[get_property $pin slew_max] > $worst} {
     set worst [get_property $pin slew_max]
     set worst_pin [get_full_name $pin]

@@ -19,6 +19,14 @@ proc check_clock_goals {report} {
       if {$slew > $::env(CTS_SLEW_GOAL)} {
         lappend misses [format "clock-pin slew %.3f ns at %s, goal %.3f ns" $slew $pin $::env(CTS_SLEW_GOAL)]
       }
+    } elseif {[regexp {^sram +(\S+) +slack at ss: read (\S+) ns, inputs \S+ ns, gate select (\S+) ns} $line -> sram read select]} {
+      # The read data and the gate's select are timed from clocks that the clock stage places
+      lappend seen sram
+      foreach {path slack} [list read $read "gate select" $select] {
+        if {![string is double -strict $slack] || $slack < 0} {
+          lappend misses "$sram $path slack $slack ns at ss"
+        }
+      }
     } elseif {[regexp {^crossing .* offset (-?[0-9.]+) ns} $line -> offset]} {
       lappend seen offset
       if {abs($offset) > $::env(CTS_OFFSET_GOAL)} {
@@ -27,7 +35,7 @@ proc check_clock_goals {report} {
     }
   }
   close $file
-  foreach item {insertion slew offset} {
+  foreach item {insertion slew offset sram} {
     if {$item ni $seen} {
       lappend misses "no $item line in $report"
     }
