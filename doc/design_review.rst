@@ -15,7 +15,15 @@ specification and the requirements by reasoning and by a simulation of the
 FIFO alone (4,000 random cases of reset phase and length, rf_clk stop and
 restart, late first stages and a torn pointer bit). It found no case in
 which the patched FIFO takes a sample from before the release. Finding R28
-came from the FIFO reset test written after that review. A testbench run is named by its
+came from the FIFO reset test written after that review. Findings R29 to
+R33 come from a review of the release-2.0 clock gating (the sections
+"Clock gating", "Clock trees", "Resets", "Modes and scan" and "Memories",
+the RTL and the clock stage), worked by hand on the RTL, by a simulation of
+the 512x32 wrapper with the kit's gate and SRAM models, by Liberty look-ups
+at ss, and on the clock-stage log of a trial of the merged RTL. It found no
+register that changes in a cycle in which its gate is closed, no gate that
+adds a cycle to the gain path, and no register left unclocked in scan
+shift. A testbench run is named by its
 ``+test`` argument, and a sign-off check by its name in ``signoff run``.
 
 .. list-table::
@@ -334,3 +342,67 @@ came from the FIFO reset test written after that review. A testbench run is name
      - FIFO reset test (``make eco1-fifo-reset`` passes; ``make
        fifo-reset-1.1`` shows the 20 running-clock cases failing on
        release 1.1)
+   * - R29
+     - The capture banks' SRAM gates hung below the capture gate's copies, so
+       their ``clk0`` passed two sdlclkp_4 cells. The trial's clock stage
+       reported the latest core_clk sink at ``u_capture.u_cap1.u_mem/clk0``,
+       3.971 ns at ss, 0.26 ns after the latest register and 0.03 ns under
+       the 4.0 ns limit, and every other branch was delayed towards it
+       (``core_clk_free_0`` from 2.249 to 3.582 ns with eight clkbuf_2
+       stages). An sdlclkp_4 takes 0.49 ns at ss where the clkbuf_8 that it
+       replaces takes 0.36 ns.
+     - High
+     - Fixed. The 512x32 wrapper has a second clock input, and the capture
+       buffer gives its SRAM gate the free-running core_clk, while the
+       read-data register stays on the capture gate's clock. Every select
+       lies inside the capture gate's enable, so the macro sees the same
+       edges.
+     - Clock stage goals (latest sink, SRAM ``clk0`` included);
+       ``make gate-tests`` (SRAM and capture gate tests); the clock report
+       at every corner
+   * - R30
+     - An SRAM gate stood beside its macro but was fed from the input net of
+       the nearest leaf of its branch, 144 to 277 um away, and neither the
+       leaf-reach rule nor the clock-slew split read a gate's clock pin. The
+       trial gave ``u_decs``'s gate 0.29 ns of slew at ss at its clock pin.
+     - Medium
+     - Fixed. Where the leaf's parent buffer is more than 150 um from the
+       gate, the clock stage feeds the gate from a copy of that parent
+       buffer beside it, so the gate keeps the leaf's level and sees a
+       sharp edge. The stage prints each gate's clock-pin slew.
+     - Clock stage report; sign-off ``clocks`` (clock-pin slew at tt)
+   * - R31
+     - The specification put a gate's clock pin about 1.2 ns ahead of its
+       registers, but its own stage table gives 0.4 + 1.15 = 1.55 ns. With
+       0.42 ns of setup at the gate, 0.7 ns of clock-to-output and the 5%
+       derate, an enable has (13.333 - 0.4 - 1.55 - 0.7 - 0.42 - 0.15) /
+       1.05 = 9.6 ns of logic, where synthesis aims at 11 ns. The clock
+       stage's goals read the select slack of the SRAM gates only.
+     - Medium
+     - The specification gives 1.55 ns and 9.6 ns. Every gate's enable is
+       timed as a setup check at the gate by the flow's repairs and by
+       sign-off at ss. A goal for every unit gate's enable at the clock
+       stage was not added.
+     - Sign-off ``slack`` (setup and gating checks at ss)
+   * - R32
+     - The specification said every enable is a function of reset
+       registers. The gates that take ``core_srst_n`` or the AHB ``clear``
+       read copies of the resets from flip-flops without a reset, and the
+       equalizer gate also reads ``count_cycle`` and ``count_symbol``, which
+       have none. At power-up these gated clocks are unknown until the
+       second edge of the reset. After a reset of the minimum length every
+       enable is known.
+     - Low
+     - The specification now says that the enables are known once each
+       reset copy has passed its two flip-flops, which the minimum reset
+       lengths cover.
+     - Four-state simulation (``make xprop``); enable checks of the gate
+       tests after every reset
+   * - R33
+     - The gating table ended in a placeholder, the section "Clock trees"
+       still gave each SRAM a buffer of its own, and no section said that
+       hclk reads gated core registers (``sch_result``, the level and rank
+       tables, the performance counters).
+     - Low
+     - Fixed in the specification.
+     - Reading of the specification against the RTL

@@ -512,6 +512,19 @@ foreach inst [dict keys $sram_gates] {
     error "no leaf of [$inst getName]'s branch below $source_name"
   }
   set feed [input_net [[$best getFirstOutput] getInst]]
+
+  # Feed a gate far from its leaf through a copy of the leaf's parent buffer beside it
+  # The gate's clock pin is held to the register clock-pin slew, and a stub of up to 280 um from the leaf's input net
+  # gave it 0.29 ns at ss. The copy stands at the parent's level, so the gate stays at the leaf's.
+  set parent [$feed getFirstOutput]
+  lassign [centre [$gate getBBox]] gate_x gate_y
+  if {$parent ne "NULL" && [string match *clkbuf* [[[$parent getInst] getMaster] getName]]} {
+    lassign [centre [[$parent getInst] getBBox]] parent_x parent_y
+    if {abs($parent_x - $gate_x) + abs($parent_y - $gate_y) > $::env(CTS_LEAF_REACH) * $dbu} {
+      set feed [add_buffer [$gate getName]_feed [input_net [$parent getInst]] $gate_x $gate_y [[$parent getInst] getMaster]]
+      lappend hand_cells [$gate getName]_feed
+    }
+  }
   [$gate findITerm CLK] connect $feed
   $gate setDoNotTouch 1
   lappend hand_cells [$gate getName]
