@@ -25,6 +25,7 @@ step() {
 step models make models
 step unit bash tests/unit/run.sh
 step fifo-reset make fifo-reset
+step gates make gate-tests
 step signoff make signoff-ci
 step mutant-proof make mutant-proof
 step flow make place
