@@ -135,13 +135,17 @@ proc spatial_groups {pins size radius} {
   while 1 {
     set members [k_means $places $sorted $groups]
     set widest 0
+    set largest 0
     foreach entry $members {
       lassign $entry group_members x y
+      set largest [expr {max($largest, [llength $group_members])}]
       foreach index $group_members {
         set widest [expr {max($widest, abs([lindex $places $index 0] - $x) + abs([lindex $places $index 1] - $y))}]
       }
     }
-    if {$widest <= $radius * $::dbu || $groups * 20 >= [llength $pins]} break
+
+    # k-means can leave one group far above the size, whose subtree then needs a level more than the others
+    if {($widest <= $radius * $::dbu && $largest <= $size * 5 / 4) || $groups * 20 >= [llength $pins]} break
     incr groups
   }
   set result {}
