@@ -180,3 +180,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 536,769
+   * - ``17_gating_trial.rst``
+     - global route (release 2.0 trial)
+     - 8
+     - 50,137
+     - -0.34 (global route)
+     - -2.47
+     - +0.11
+     - 0
+     - \-
+     - \-
