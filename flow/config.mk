@@ -96,8 +96,8 @@ CTS_GATE_CELL       = sky130_fd_sc_hd__sdlclkp_4
 CTS_FREE_GROUP      = 150
 CTS_GATE_SPLIT      = 200
 CTS_GROUP_RADIUS    = 300
-# Branch runs longer than this in um get a repeater, and early branches get stages of the trim buffer until they
-# are within the skew goal of the latest register
+# Branch runs longer than this in um get a repeater, and early taps and branches get stages of the trim buffer until
+# they are within the skew goal of the latest register
 CTS_BRANCH_SPACING  = 500
 CTS_SKEW_GOAL       = 0.45
 CTS_TRIM_BUFFER     = sky130_fd_sc_hd__clkbuf_2
@@ -124,6 +124,9 @@ HCLK_DELAY_CELL     = sky130_fd_sc_hd__clkdlybuf4s50_2
 HCLK_FINE_CELL      = sky130_fd_sc_hd__clkbuf_2
 HCLK_COARSE_OFFSET  = 1.0
 HCLK_OFFSET         = 0.1
+# Masters tried for the last hclk delay cell, from the longest delay to the shortest, here and in the post-route ECO
+HCLK_TUNE_CELLS     = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+                      sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 SETUP_REPAIR_PASSES = 20
 HOLD_MARGIN         = 0.15
 HOLD_BUFFER_PERCENT = 8
@@ -142,7 +145,4 @@ ECO_HOLD_MARGIN  = 0.05
 ECO_HCLK_EARLY   = 0.15
 # Worst clock-pin slew at ss before a leaf net is split: the specification's 150 ps at tt is about 0.23 ns at ss
 ECO_CLOCK_SLEW   = 0.20
-# Masters tried for the last hclk delay cell, from the longest delay to the shortest
-HCLK_TUNE_CELLS  = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
-                   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 FILL_CELLS       = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

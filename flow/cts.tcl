@@ -211,13 +211,54 @@ proc move_pins {pins name} {
   return $net
 }
 
-# Give the free hclk registers a root buffer at their centre, so that they have the same stages as the gated ones
+# Size a clock gate to the strongest drive and move it to the centre of its registers, cloned where it has more than
+# CTS_GATE_SPLIT registers or spreads wider than CTS_GROUP_RADIUS, and give each copy, its place and its register count
+# Each copy has its own enable pins and its own share of the registers, so that no subtree needs more than three levels
+# or a long run at its leaves.
+proc split_gate {inst} {
+  $inst swapMaster $::gate_master
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks [lmap sink [$gclk getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+  if {![llength $sinks]} {
+    error "clock gate [$inst getName] has no registers once the SRAM gates are off its net"
+  }
+  set copies {}
+  foreach group [spatial_groups $sinks $::env(CTS_GATE_SPLIT) $::env(CTS_GROUP_RADIUS)] {
+    lassign $group pins x y
+    if {![llength $copies]} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $::block $::gate_master [$inst getName]_copy[llength $copies]]
+      foreach pin_name {GATE SCE} {
+        [$gate findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+      }
+      [$gate findITerm GCLK] connect [move_pins $pins [$gclk getName]_copy[llength $copies]]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend copies [list $gate $x $y [llength $pins]]
+  }
+  return $copies
+}
+
+# Size and place the hclk gates as the core_clk ones, each copy on the hclk pin net
+# Left as synthesis sized them (sdlclkp_1) where placement put them, the AHB slave's configuration and BA gates spread
+# the hclk registers over 0.53 ns at ss.
 set hclk_free {}
 foreach iterm [[dict get $pin_nets hclk] getITerms] {
-  if {[$iterm isInputSignal] && ![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     lappend hclk_free $iterm
+    continue
   }
+  foreach copy [lrange [split_gate $inst] 1 end] {
+    [[lindex $copy 0] findITerm CLK] connect [dict get $pin_nets hclk]
+  }
+  puts [format "hclk gate %s at the centre of its registers" [$inst getName]]
 }
+
+# Give the free hclk registers a root buffer at their centre, so that they have the same stages as the gated ones
 lassign [lindex [spatial_groups $hclk_free [llength $hclk_free] 1e9] 0] pins x y
 set root [add_buffer hclk_free_root [dict get $pin_nets hclk] $x $y]
 foreach iterm $pins {
@@ -244,10 +285,7 @@ foreach entry [spatial_groups $rf_sinks $::env(CTS_FREE_GROUP) $::env(CTS_RF_RAD
   incr group
 }
 
-# Collect the core_clk branches: each clock gate, and the free registers in spatial groups
-# A gate is given the strongest drive and moved to the centre of its registers. A gate with more registers than
-# CTS_GATE_SPLIT, or spread wider than CTS_GROUP_RADIUS, is cloned, each copy with its own enable pins and its own
-# share of the registers, so that no subtree needs more than three levels or a long run at its leaves.
+# Collect the core_clk branches: each clock gate and its copies, and the free registers in spatial groups
 set branches {}
 set free {}
 foreach iterm [[dict get $pin_nets core_clk] getITerms] {
@@ -257,28 +295,9 @@ foreach iterm [[dict get $pin_nets core_clk] getITerms] {
     lappend free $iterm
     continue
   }
-  $inst swapMaster $gate_master
-  set gclk [[$inst findITerm GCLK] getNet]
-  set sinks [lmap sink [$gclk getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
-  if {![llength $sinks]} {
-    error "clock gate [$inst getName] has no registers once the SRAM gates are off its net"
-  }
-  set copy 0
-  foreach group [spatial_groups $sinks $::env(CTS_GATE_SPLIT) $::env(CTS_GROUP_RADIUS)] {
-    lassign $group pins x y
-    if {$copy == 0} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy$copy]
-      foreach pin_name {GATE SCE} {
-        [$gate findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
-      }
-      [$gate findITerm GCLK] connect [move_pins $pins [$gclk getName]_copy$copy]
-    }
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    dict set branches [$gate getName] [list [$gate findITerm CLK] $x $y [llength $pins]]
-    incr copy
+  foreach copy [split_gate $inst] {
+    lassign $copy gate x y count
+    dict set branches [$gate getName] [list [$gate findITerm CLK] $x $y $count]
   }
 }
 set group 0
@@ -286,6 +305,18 @@ foreach entry [spatial_groups $free $::env(CTS_FREE_GROUP) $::env(CTS_GROUP_RADI
   lassign $entry pins x y
   dict set branches core_clk_free_$group [list [move_pins $pins core_clk_free_$group] $x $y [llength $pins]]
   incr group
+}
+
+# Give each SRAM gate on the free-running core_clk a branch of its own
+# Hung on a leaf of the nearest free group, a gate 340 to 520 um away loaded that group's upper nets with its stub, and
+# the group's registers came 0.3 ns late.
+set sram_index 0
+dict for {inst entry} $sram_gates {
+  lassign $entry gate source_name
+  if {$source_name ne [[dict get $port_nets core_clk] getName]} continue
+  lassign [centre [$gate getBBox]] x y
+  dict set branches core_clk_sram_$sram_index [list [$gate findITerm CLK] $x $y 1]
+  incr sram_index
 }
 
 # Run the trunk as a spine along the band, from the pin buffer north to the spine's row and then east
@@ -347,18 +378,22 @@ for {set travelled $spacing} {$travelled < $length || [llength $repeaters] == 0}
 puts [format "core_clk trunk: %.0f um from (%.0f, %.0f) along y = %.0f um, %d repeaters, %d taps" [microns $length] \
   [microns $start_x] [microns $start_y] [microns $spine_y] [llength $repeaters] [llength $taps]]
 
-# Hang each tap driver on the last trunk node before it
-# A tap of fewer than TAP_MIN_BRANCHES branches gets no driver, and its branches hang on the trunk node itself.
+# Hang each tap driver on the last trunk node before its westmost branch
+# A tap that begins before a repeater would otherwise take one more trunk stage (0.64 ns at ss) for a stub of at most
+# half its span. A tap of fewer than TAP_MIN_BRANCHES branches gets no driver, and its branches hang on the trunk
+# node before its centre.
 set tap_nets {}
 set index 0
 foreach members $taps along $tap_places {
+  set driven [expr {$::env(TAP_BRANCHES) > 0 && [llength $members] >= $::env(TAP_MIN_BRANCHES)}]
+  set node [expr {$driven ? $leg + max(0, [lindex $members 0 1] - $start_x) : $along}]
   set trunk [dict get $pin_nets core_clk]
   foreach repeater $repeaters {
-    if {[lindex $repeater 0] <= $along} {
+    if {[lindex $repeater 0] <= $node} {
       set trunk [lindex $repeater 1]
     }
   }
-  if {$::env(TAP_BRANCHES) == 0 || [llength $members] < $::env(TAP_MIN_BRANCHES)} {
+  if {!$driven} {
     foreach member $members {
       dict set tap_nets [lindex $member 0] $trunk
     }
@@ -388,6 +423,21 @@ dict for {name branch} $branches {
   add_diode ${name}_branch_diode [dict get $tap_nets $name] $x $spine_y
   lappend hand_cells ${name}_branch
   set distance [expr {abs($y - $spine_y)}]
+
+  # Give an SRAM branch a root half way along its run and a leaf buffer beside the gate
+  # The gate then stands where a register's leaf buffer would, as release 1.2's SRAM buffer did, and nothing else
+  # hangs on its nets.
+  if {[string match core_clk_sram_* $name]} {
+    set net [add_buffer ${name}_root $net $x [expr {($y + $spine_y) / 2}]]
+    set net [add_buffer ${name}_leaf $net $x $y [$database findMaster [lindex $::env(CTS_BUFFERS) 0]]]
+    $target connect $net
+    set gate [$target getInst]
+    $gate setDoNotTouch 1
+    lappend hand_cells ${name}_root ${name}_leaf [$gate getName]
+    puts [format "branch %-32s %s at (%.0f, %.0f)" $name [$gate getName] [microns $x] [microns $y]]
+    continue
+  }
+
   if {$distance > $branch_spacing} {
     set net [add_buffer ${name}_repeater $net $x [expr {($y + $spine_y) / 2}]]
     lappend hand_cells ${name}_repeater
@@ -471,16 +521,15 @@ proc input_net {inst} {
 
 # Hang each SRAM's gate on the input net of the nearest leaf of its own branch
 # The gate stands where a sibling of that leaf's buffer would, so the macro is clocked with the registers around it
-# and the tree gains no level. An ungated macro takes the leaves of the free core_clk groups. A macro behind a unit
-# gate takes the leaves of that gate or of its copies, which share its enable.
+# and the tree gains no level. A macro behind a unit gate takes the leaves of that gate or of its copies, which share
+# its enable. A gate on the free-running core_clk already hangs on its own branch.
 # The gate is slower than a leaf buffer, so clk0 trails its read registers by 0.04 to 0.11 ns at ss. A level higher it
 # would lead them by 0.3 to 0.4 ns and widen the skew, while the half-cycle read keeps over 5 ns, so it stays here.
 foreach inst [dict keys $sram_gates] {
   lassign [dict get $sram_gates $inst] gate source_name
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} continue
   set source [$block findNet $source_name]
-  if {$source eq [dict get $port_nets core_clk]} {
-    set starts [lmap net $leaf_nets {expr {[string match core_clk_free_* [$net getName]] ? $net : [continue]}}]
-  } elseif {$source eq [dict get $port_nets hclk]} {
+  if {$source eq [dict get $port_nets hclk]} {
     set starts [list [dict get $pin_nets hclk]]
   } else {
     set starts [list $source]
@@ -627,14 +676,16 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 unset_dont_touch [get_cells $hand_cells]
 
-# Delay an early branch by buffer stages at its tap until its earliest register is within the skew goal of the latest
-# The latest branch sets the insertion delay and is left alone. A stage is a small buffer driving the next one beside
-# it, so the added delay scales with the corner like the rest of the tree and keeps the slew sharp.
-proc branch_pins {} {
+# Measure the branches without derates, as the goals read them
+unset_timing_derate
+estimate_parasitics -placement
+
+# Give the core_clk sinks below each clock cell whose name matches a pattern, found by walking up from each sink
+proc sinks_below {pattern} {
   set found {}
   foreach pin [clock_sinks core_clk] {
     set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-    while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
+    while {$driver ne "NULL" && ![string match $pattern [[$driver getInst] getName]]} {
       set next "NULL"
       foreach iterm [[$driver getInst] getITerms] {
         if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
@@ -649,7 +700,7 @@ proc branch_pins {} {
   }
   return $found
 }
-set branch_sinks [branch_pins]
+set branch_sinks [sinks_below *_branch]
 set latest 0
 dict for {buffer pins} $branch_sinks {
   foreach pin $pins {
@@ -672,48 +723,95 @@ if {[info exists ::env(CTS_TRIAL)]} {
   write_db $::env(CTS_TRIAL)
   exit
 }
-set goal [expr {$latest - $::env(CTS_SKEW_GOAL)}]
+
+# Delay a clock buffer by stages of the trim buffer at its input until the earliest of its sinks reaches a goal, and
+# take the last stage out again when it puts a sink past a ceiling
+# A stage is a small buffer driving the next one beside it, so the added delay scales with the corner like the rest of
+# the tree and keeps the slew sharp.
 set trim_master [$database findMaster $::env(CTS_TRIM_BUFFER)]
-dict for {buffer pins} $branch_sinks {
-  set before [lindex [clock_arrival $pins] 0]
+proc trim {buffer pins goal ceiling} {
   set stages 0
   while {[lindex [clock_arrival $pins] 0] < $goal && $stages < 8} {
     set input [$buffer findITerm A]
     set net [$input getNet]
     $input disconnect
     lassign [centre [$buffer getBBox]] x y
-    set delayed [add_buffer [$buffer getName]_delay$stages $net [expr {$x - round(4 * $dbu)}] $y $trim_master]
-    lappend hand_cells [$buffer getName]_delay$stages
+    set name [$buffer getName]_delay$stages
+    set delayed [add_buffer $name $net [expr {$x - round(4 * $::dbu)}] $y $::trim_master]
     $input connect $delayed
+    lappend ::hand_cells $name
     incr stages
     estimate_parasitics -placement
-    if {[lindex [clock_arrival $pins] 2] > $latest} {
-      set stage [$block findInst [$buffer getName]_delay[expr {$stages - 1}]]
-      set delayed [[$stage findITerm X] getNet]
+    if {[lindex [clock_arrival $pins] 2] > $ceiling} {
+      set stage [$::block findInst $name]
       $input disconnect
       $input connect [[$stage findITerm A] getNet]
       odb::dbInst_destroy $stage
       odb::dbNet_destroy $delayed
-      set hand_cells [lrange $hand_cells 0 end-1]
+      set ::hand_cells [lrange $::hand_cells 0 end-1]
       incr stages -1
       estimate_parasitics -placement
       break
     }
   }
+  return $stages
+}
+
+# Delay each tap while every branch below it is early, then each early branch on its own
+# The latest branch sets the insertion delay and is left alone. The branches of a west tap all come about 1 ns early,
+# and a stage at the tap serves all of them, where each branch would need its own. No stage may put a register past
+# the insertion goal, or a west tap's late branches end up beside the latest one.
+set goal [expr {$latest - $::env(CTS_SKEW_GOAL)}]
+set ceiling [expr {min($latest, $::env(CTS_LATEST_GOAL))}]
+set tap_stages 0
+dict for {tap pins} [sinks_below core_clk_tap_*] {
+  set before [lindex [clock_arrival $pins] 0]
+  set stages [trim $tap $pins $goal $ceiling]
+  incr tap_stages $stages
+  puts [format "tap %-20s earliest %.3f ns, now %.3f ns after %d stages (goal %.3f ns)" [$tap getName] $before \
+    [lindex [clock_arrival $pins] 0] $stages $goal]
+}
+set branch_stages 0
+dict for {buffer pins} [sinks_below *_branch] {
+  set before [lindex [clock_arrival $pins] 0]
+  set stages [trim $buffer $pins $goal $ceiling]
+  incr branch_stages $stages
   puts [format "branch %-40s earliest %.3f ns, now %.3f ns after %d stages (goal %.3f ns)" [$buffer getName] $before \
     [lindex [clock_arrival $pins] 0] $stages $goal]
 }
 
+# Give the offset of core_clk over hclk at the crossing registers
+proc hclk_offset {} {
+  return [expr {[lindex [clock_arrival $::core_pins] 1] - [lindex [clock_arrival $::hclk_pins] 1]}]
+}
+
+# Give an hclk delay cell the master of HCLK_TUNE_CELLS that leaves the smallest offset
+proc tune_hclk {cell} {
+  set best [[$cell getMaster] getName]
+  set best_offset [hclk_offset]
+  foreach name $::env(HCLK_TUNE_CELLS) {
+    $cell swapMaster [$::database findMaster $name]
+    estimate_parasitics -placement
+    if {abs([hclk_offset]) < abs($best_offset)} {
+      set best $name
+      set best_offset [hclk_offset]
+    }
+  }
+  $cell swapMaster [$::database findMaster $best]
+  estimate_parasitics -placement
+  return $best
+}
+
 # Delay the hclk root until its crossing registers see core_clk's arrival
-# hclk serves only the west area, so its tree is shorter than core_clk's, and the crossing would otherwise fill with hold buffers.
+# hclk serves only the west area, so its tree is shorter than core_clk's, and the crossing would otherwise fill with
+# hold buffers. The last cell then takes the master that brings the offset nearest zero, since a whole fine cell
+# moves it by about 0.17 ns.
 set hclk_pin [$block findInst hclk_pin]
 lassign [centre [$hclk_pin getBBox]] pin_x pin_y
 set added 0
 while 1 {
-  set core_mean [lindex [clock_arrival $core_pins] 1]
-  set hclk_mean [lindex [clock_arrival $hclk_pins] 1]
-  set offset [expr {$core_mean - $hclk_mean}]
-  puts [format "hclk crossing: core_clk %.3f ns, hclk %.3f ns, offset %.3f ns after %d delay cells" $core_mean $hclk_mean $offset $added]
+  set offset [hclk_offset]
+  puts [format "hclk crossing: offset %.3f ns after %d delay cells" $offset $added]
   if {$offset < $::env(HCLK_OFFSET) || $added >= 40} break
   set cell [expr {$offset > $::env(HCLK_COARSE_OFFSET) ? $::env(HCLK_DELAY_CELL) : $::env(HCLK_FINE_CELL)}]
   set input [[$hclk_pin findITerm A] getNet]
@@ -724,9 +822,14 @@ while 1 {
   incr added
   estimate_parasitics -placement
 }
+if {$added} {
+  set last [$block findInst hclk_delay_[expr {$added - 1}]]
+  puts [format "hclk crossing: %s made %s, offset %.3f ns" [$last getName] [tune_hclk $last] [hclk_offset]]
+}
 
 # Keep the repairs off the hand-placed part of the tree
 set_dont_touch [get_cells $hand_cells]
+read_sdc $::env(FUNC_SDC)
 
 # Repair setup and hold at the slow and fast corners, with the scan enable free so that shift paths get hold repair too
 # The enable is static in both modes, so its own paths are left out of setup repair.
@@ -741,6 +844,19 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# Tune the last hclk delay cell again once the repairs are legalized, without derates as the report reads it
+unset_timing_derate
+estimate_parasitics -placement
+puts [format "hclk crossing: offset %.3f ns after the repairs" [hclk_offset]]
+if {$added && abs([hclk_offset]) > $::env(HCLK_OFFSET) / 2} {
+  set last [$block findInst hclk_delay_[expr {$added - 1}]]
+  $last setDoNotTouch 0
+  set master [tune_hclk $last]
+  $last setDoNotTouch 1
+  puts [format "hclk crossing: %s made %s, offset %.3f ns" [$last getName] $master [hclk_offset]]
+  detailed_placement
+}
 check_placement -verbose
 
 # Time the SRAM paths at the slow corner with derates: the half-cycle read from dout0 into the read registers, the
@@ -783,29 +899,17 @@ foreach clock {core_clk hclk rf_clk} {
   puts $report $line
 }
 
-# Report the core_clk sinks by the branch that roots them
-set groups {}
-foreach pin [clock_sinks core_clk] {
-  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-  while {$driver ne "NULL" && ![string match *_branch [[$driver getInst] getName]]} {
-    set next "NULL"
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
-        set next [[$iterm getNet] getFirstOutput]
-      }
-    }
-    set driver $next
-  }
-  if {$driver ne "NULL"} {
-    dict lappend groups [[$driver getInst] getName] $pin
-  }
-}
-dict for {root pins} $groups {
+# Report the core_clk sinks by the branch that roots them, and the trim stages
+set groups [sinks_below *_branch]
+dict for {buffer pins} $groups {
   lassign [clock_arrival $pins] early mean late count
-  set line [format "  %-40s %5d sinks  %.3f to %.3f ns" $root $count $early $late]
+  set line [format "  %-40s %5d sinks  %.3f to %.3f ns" [$buffer getName] $count $early $late]
   puts $line
   puts $report $line
 }
+set line [format "branches  %d, trim stages %d at taps and %d at branches" [dict size $groups] $tap_stages $branch_stages]
+puts $line
+puts $report $line
 
 # Report each SRAM's clock arrival, its gate's place and clock, and the clock of the registers that read it
 foreach inst [dict keys $sram_gates] {
