@@ -366,10 +366,10 @@ shift. A testbench run is named by its
        leaf-reach rule nor the clock-slew split read a gate's clock pin. The
        trial gave ``u_decs``'s gate 0.29 ns of slew at ss at its clock pin.
      - Medium
-     - Fixed. Where the leaf's parent buffer is more than 150 um from the
-       gate, the clock stage feeds the gate from a copy of that parent
-       buffer beside it, so the gate keeps the leaf's level and sees a
-       sharp edge. The stage prints each gate's clock-pin slew.
+     - Fixed. Each SRAM gate now has a branch of its own from the trunk,
+       with a clkbuf_8 beside the gate, so the gate sees a sharp edge
+       (0.048 to 0.052 ns at ss at the clock stage) and no stub loads a
+       register group's tree. The stage prints each gate's clock-pin slew.
      - Clock stage report; sign-off ``clocks`` (clock-pin slew at tt)
    * - R31
      - The specification put a gate's clock pin about 1.2 ns ahead of its

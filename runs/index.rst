@@ -190,3 +190,13 @@ reached. Each row links to its record.
      - 0
      - \-
      - \-
+   * - ``18_gating_routed.rst``
+     - sign-off of the routed trial (release 2.0)
+     - 8
+     - 50,129
+     - +0.216
+     - 0.0
+     - +0.113 (ff)
+     - 0
+     - 0
+     - 542,218

@@ -90,11 +90,11 @@ min = 1623.0
 max = 1623.0
 
 # Power on the workload at tt in the functional mode. Release 1.2 drew 44.88 mW, of which the design controls
-# about 20.9 mW beside the 24.0 mW SRAM allowance (run 16). Release 2.0's clock-gating plan must take 15% off,
-# which is a third of the part that the design controls.
+# about 20.9 mW beside the 24.0 mW SRAM allowance (run 16). Release 2.0 must take at least 15% off (38.0 mW). The
+# clock-gating plan gives more: its first routed trial drew 31.4 mW (run 18), so the plan's figure is the goal.
 [[goal]]
 figure = "power_mw"
-max = 38.0
+max = 31.4
 
 # Feed points at both ends of every met5 strap, where the modem grid joins the block on its east and west edges
 [power]
