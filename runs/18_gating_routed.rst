@@ -74,12 +74,44 @@ logic                   0.66   0.70
 At the real sample rate the same rule as in run 16 gives an estimate of
 31.18 mW.
 
+Own checks
+----------
+
+The project's own checks ran on the trial's final database afterwards. All
+but the clock layer check pass::
+
+   [clock_report] ss_100C_1v60 func: PASS on 6_final.ss_100C_1v60.spef
+   [hold_share] PASS
+   [scan_shift] PASS
+   [xprop] PASS
+   [pin-compare] PASS: macro statements, 198 pins and their feed points equal views/1.2/ncm.lef (obstructions not compared)
+   [clock_layers] 1298 clock nets checked: 1116 up to 0.5 of the allowance, 162 up to 0.8, 11 up to 1.0, 9 over
+   [clock_layers] FAIL
+
+=====================  ============================  ==================
+Clock report, func     ss                            tt / ff
+=====================  ============================  ==================
+core_clk latest, skew  3.736 ns, 0.392 ns            2.128 / 1.406 ns
+hclk latest, skew      3.636 ns, 0.567 ns            2.022 / 1.351 ns
+rf_clk latest, skew    1.425 ns, 0.191 ns            0.811 / 0.546 ns
+hclk offset            -0.049 ns                     -0.012 / +0.009 ns
+=====================  ============================  ==================
+
+In shift mode test_clk's skew is 0.667 ns at ss, against the 0.7 ns limit,
+because hclk's tree is no longer tuned apart from core_clk's for its
+registers behind the new AHB gates. Hold buffers are 0.52% of the
+standard-cell area. The clock stage's estimate of the latest register,
+3.968 ns, read 0.23 ns later than extraction, against 0.09 to 0.14 ns in
+release 1.2.
+
+The nine clock nets over the layer allowance are leaf nets of 4 to 13 pins
+that the global router laid on met1 and met2 (worst
+``clknet_1_0__leaf_core_clk_free_2_root_net``, 152.1 um for 4 pins against
+80 um). They are open in ``signoff/pending``.
+
 What was not done
 -----------------
 
-- The project's own checks (clock report, clock layers, hold share, scan
-  shift, four-state simulation, pin comparison) had not finished on this
-  database when this record was written.
 - The clock stage missed its own goals, and the clock stage that meets them
   (commit 1f578dd, 81 branches and 44 trim stages against 73 and 277 here)
   is a later build.
