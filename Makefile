@@ -180,6 +180,7 @@ include scripts/checks.mk
 include scripts/clock_layers.mk
 include scripts/pin_compare.mk
 include scripts/mutants.mk
+include scripts/power_estimate.mk
 
 # Hand-off views
 include flow/handoff.mk

@@ -200,3 +200,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 542,218
+   * - ``19_power_estimate.rst``
+     - power estimate of the run-17 trial at placement, clock stage and global route
+     - 8
+     - 50,137
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
