@@ -210,3 +210,13 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``20_gating_goals.rst``
+     - sign-off of the build with the clock stage's goals met (release 2.0)
+     - 8
+     - 50,129
+     - +0.036
+     - 0.0
+     - +0.107 (ff)
+     - 0
+     - 0
+     - 541,325
