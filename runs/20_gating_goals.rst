@@ -53,3 +53,7 @@ The clock stage's estimate of the latest register (3.624 ns) read 0.01 ns
 earlier than extraction's 3.633 ns in this run, where run 18's read 0.23 ns
 later. This database is not release 2.0: the clean ``make signoff`` from a
 checkout has not been run.
+
+.. image:: 20_layout.png
+   :width: 600
+   :alt: Routed layout of run 20, routing metals only (make image)
