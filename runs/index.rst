@@ -250,3 +250,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 541,325
+   * - ``27_agc_chain.rst``
+     - RTL simulation of the AGC gain latency chain at 11.111 and 13.333 ns (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
