@@ -52,6 +52,7 @@ module ncm_tb;
   localparam logic [31:0] AGC_RESET = 32'h0000_2EC8;
   localparam logic [31:0] ID_VALUE = 32'h4E43_4D01;
 
+  // Input delays after the clock edge, inside the port windows at every core_clk period from 10.0 ns
   localparam real AHB_DELAY = 4.0;
   localparam real L1_DELAY = 2.0;
 
@@ -144,6 +145,10 @@ module ncm_tb;
   string test_name;
   int    seed;
   real   core_period;
+  real   period_scale;
+  int    core_reset_cycles;
+  real   core_reset_ns;
+  int    inflight_cycles;
   real   rf_period;
   real   rf_phase;
   real   rf_delay;
@@ -172,6 +177,21 @@ module ncm_tb;
     void'($value$plusargs("rf_phase_ns=%f", rf_phase));
     void'($value$plusargs("hresetn_release_ns=%f", release_delay));
     wake_late = $test$plusargs("wake_after_reset");
+
+    // Scale the port windows and cycle phases from the 13.333 ns grade
+    period_scale = core_period / 13.333;
+
+    // Hold a minimum core reset for whole core_clk cycles and at least 160 ns
+    // Twelve cycles at 13.333 ns are 4 ps short of 160 ns and count as 160 ns, so that grade keeps its 160.0 ns holds.
+    core_reset_cycles = int'($ceil(160.0 / core_period - 0.001));
+    core_reset_ns = core_reset_cycles * core_period;
+    if (core_reset_ns < 160.0) begin
+      core_reset_ns = 160.0;
+    end
+
+    // Count a sample as in flight until the fourth core_clk edge after the rf_clk edge that takes it
+    // The bound allows one rf_clk phase stretched by a core cycle, which gives 8 cycles at 13.333 ns.
+    inflight_cycles = 4 + int'($ceil((rf_period - 2.0) / core_period + 1.0));
   end
 
   // Report a failed check
@@ -396,15 +416,16 @@ module ncm_tb;
 
   // Release of hresetn inside the AHB input window
   // The constraints capture hresetn in core_clk at the end of the hclk cycle that releases it, which holds only
-  // while it rises 1.0 to 13.3 ns after an hclk edge. It may fall at any time, since it asserts asynchronously.
-  // A run with +hresetn_release_ns=15 must fail here.
+  // while it rises 1.0 ns to 13.3 ns x (core_clk period / 13.333 ns) after an hclk edge. It may fall at any time,
+  // since it asserts asynchronously. A run with +hresetn_release_ns=15 must fail here.
   real hclk_edge_ns = 0.0;
 
   always @(posedge hclk) hclk_edge_ns = $realtime;
 
   always @(posedge hresetn) begin
-    if (ahb_reset_seen && ($realtime - hclk_edge_ns < 1.0 || $realtime - hclk_edge_ns > 13.3)) begin
-      fail($sformatf("hresetn rose %.2f ns after hclk, outside its input window of 1.0 to 13.3 ns", $realtime - hclk_edge_ns));
+    if (ahb_reset_seen && ($realtime - hclk_edge_ns < 1.0 || $realtime - hclk_edge_ns > 13.3 * period_scale)) begin
+      fail($sformatf("hresetn rose %.2f ns after hclk, outside its input window of 1.0 to %.3f ns", $realtime - hclk_edge_ns,
+                     13.3 * period_scale));
     end
   end
 
@@ -850,7 +871,7 @@ module ncm_tb;
     logic gain_word;
     logic inflight;
     since = radio_k;
-    inflight = (cycle - last_drive) <= 8 && last_drive > 0;
+    inflight = (cycle - last_drive) <= inflight_cycles && last_drive > 0;
 
     // No strobe later than one cycle after l1_gap is sampled low
     if (gap_low_since >= 0 && cycle > gap_low_since + 1) begin
@@ -1664,7 +1685,7 @@ module ncm_tb;
     for (int round = 0; round < 3; round++) begin
       // Assert in a dwell at a varied phase
       wait (dwell_open && dwell_entry == round + 1 && radio_k > SETTLE + 5);
-      #(draw_range(0, 26000) / 1000.0);
+      #(draw_range(0, 26000) / 1000.0 * period_scale);
       $display("progress: core_rst_n asserted, round %0d", round);
       core_rst_n = 1'b0;
       reset_epoch = reset_epoch + 1;
@@ -1714,7 +1735,7 @@ module ncm_tb;
 
     for (int round = 0; round < 3; round++) begin
       wait (dwell_open && dwell_entry == round && radio_k > SETTLE + 5 && !ahb_busy);
-      #(draw_range(0, 13000) / 1000.0);
+      #(draw_range(0, 13000) / 1000.0 * period_scale);
       $display("progress: hresetn asserted, round %0d", round);
       hresetn = 1'b0;
       reset_epoch = reset_epoch + 1;
@@ -1805,13 +1826,13 @@ module ncm_tb;
 
       // Hold each reset for its minimum length
       if (which == 0) begin
-        #160;
+        #(core_reset_ns);
         core_rst_n = 1'b1;
       end else begin
         fork
           begin
             if (which == 2) begin
-              #160;
+              #(core_reset_ns);
               core_rst_n = 1'b1;
             end
           end
@@ -1887,17 +1908,17 @@ module ncm_tb;
         #(draw_range(0, 150));
       end
 
-      // Hold core_rst_n for 12 core_clk cycles and place the restart of rf_clk
-      phase = draw_range(1, 12) + 0.3;
+      // Hold core_rst_n for its minimum length in core_clk cycles and place the restart of rf_clk
+      phase = (draw_range(1, 12) + 0.3) * period_scale;
       @(posedge core_clk);
       #(phase);
       core_rst_n = 1'b0;
       reset_epoch = reset_epoch + 1;
       core_reset_model();
-      release_at = $realtime + 12.0 * core_period;
+      release_at = $realtime + core_reset_cycles * core_period;
       fork
         begin
-          repeat (12) @(posedge core_clk);
+          repeat (core_reset_cycles) @(posedge core_clk);
           #(phase);
           core_rst_n = 1'b1;
           rf_edges_released = 0;
@@ -1924,7 +1945,7 @@ module ncm_tb;
       end else begin
         rf_case = $sformatf("stopped, first edge %.1f ns after the release", offsets[n - 2]);
       end
-      $display("progress: 12-cycle core reset, rf_clk %s", rf_case);
+      $display("progress: %0d-cycle core reset, rf_clk %s", core_reset_cycles, rf_case);
 
       // Check the next dwell against the model
       target = dwells_completed + 1;
@@ -1992,11 +2013,11 @@ module ncm_tb;
       if (!wake_late) begin
         rf_asleep = 1'b0;
         @(posedge rf_clk);
-        #160;
+        #(core_reset_ns);
         core_rst_n = 1'b1;
-        $display("progress: core_rst_n released 160 ns after rf_clk restarted");
+        $display("progress: core_rst_n released %g ns after rf_clk restarted", core_reset_ns);
       end else begin
-        #160;
+        #(core_reset_ns);
         core_rst_n = 1'b1;
         #(draw_range(100, 3000));
         rf_asleep = 1'b0;
@@ -2289,6 +2310,7 @@ module ncm_tb;
     $readmemh("tests/cases/rank_check.hex", rank_vectors);
     random_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
     $display("progress: test %s, seed %0d, core_clk %.3f ns, rf_clk phase %.2f ns", test_name, seed, core_period, rf_phase);
+    $display("FIGURE core_period_ps %0d", int'(core_period * 1000.0));
     self_check_ranking();
 
     power_on();
