@@ -429,6 +429,29 @@ module ncm_tb;
     end
   end
 
+  // Reset lengths against their minimums
+  // core_rst_n must stay low for 160 ns, less 5 ps so that twelve cycles at 13.333 ns count, and hresetn for four hclk
+  // cycles. The bench drives every reset, so a failure here is a fault of its own stimulus.
+  real core_reset_fall_ns = -1.0;
+  real ahb_reset_fall_ns = -1.0;
+
+  always @(negedge core_rst_n) core_reset_fall_ns = $realtime;
+
+  always @(posedge core_rst_n) begin
+    if (core_reset_fall_ns >= 0.0 && $realtime - core_reset_fall_ns < 160.0 - 0.005) begin
+      fail($sformatf("core_rst_n low for %.3f ns, under its minimum of 160 ns", $realtime - core_reset_fall_ns));
+    end
+  end
+
+  always @(negedge hresetn) ahb_reset_fall_ns = $realtime;
+
+  always @(posedge hresetn) begin
+    if (ahb_reset_fall_ns >= 0.0 && $realtime - ahb_reset_fall_ns < 8.0 * core_period - 0.005) begin
+      fail($sformatf("hresetn low for %.3f ns, under its minimum of four hclk cycles (%.3f ns)", $realtime - ahb_reset_fall_ns,
+                     8.0 * core_period));
+    end
+  end
+
   // Bench view of the registers and the scheduler
 
   logic [9:0] ba_model [32];
@@ -1792,6 +1815,7 @@ module ncm_tb;
     int target;
     int which;
     real offset;
+    real fall_ns;
     gap_auto = 1'b0;
     traffic_on = 1'b0;
     fork
@@ -1814,6 +1838,7 @@ module ncm_tb;
       ahb_write(BA_ENTRY + 12'h8, 32'(arfcn_of(step % 2 == 0 ? 6 : 4)));
       @(posedge hclk);
       #(offset);
+      fall_ns = $realtime;
       reset_epoch = reset_epoch + 1;
       if (which != 1) begin
         core_rst_n = 1'b0;
@@ -1836,8 +1861,13 @@ module ncm_tb;
               core_rst_n = 1'b1;
             end
           end
+          // Release hresetn at the first hclk edge that leaves it low for four hclk cycles
+          // A fall more than release_delay after an edge needs a fifth edge, since the release must follow an edge.
           begin
             repeat (4) @(posedge hclk);
+            while ($realtime + release_delay - fall_ns < 8.0 * core_period) begin
+              @(posedge hclk);
+            end
             #(release_delay);
             hresetn = 1'b1;
           end
