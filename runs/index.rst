@@ -250,3 +250,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 541,325
+   * - ``24_bench_periods.rst``
+     - testbench at core_clk 10.0 to 13.333 ns on release 2.0's RTL (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
