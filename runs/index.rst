@@ -250,6 +250,16 @@ reached. Each row links to its record.
      - 0
      - 0
      - 541,325
+   * - ``24_bench_periods.rst``
+     - Testbench at core_clk 10.0 to 13.333 ns on release 2.0's RTL (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``27_agc_chain.rst``
      - RTL simulation of the AGC gain latency chain at 11.111 and 13.333 ns (no build)
      - 8
