@@ -222,3 +222,58 @@ gate-tests-break:
 .PHONY: signoff
 signoff:
 	@scripts/signoff.sh
+
+# 90 MHz grade trial
+# The main flow's stages run on the trial's constraints in a folder of their own, so that no main-line stamp changes.
+# ABC gets 8.9 ns, which is the 11.111 ns stage less the same flop, uncertainty and derate share as the main line's 11 ns.
+GRADE90_DIR   = build/grade90
+GRADE90_STAGE = cts
+GRADE90_VARS  = FLOW_DIR=$(GRADE90_DIR) FUNC_SDC=constraints/grade90/func.sdc SHIFT_SDC=constraints/grade90/shift.sdc \
+                SYNTH_DELAY_PS=8900 THREADS=$(THREADS)
+
+.PHONY: grade90
+grade90:
+	$(MAKE) $(GRADE90_STAGE) $(GRADE90_VARS)
+
+# Path reports of a clock-stage database at ss for setup and ff for hold, and their classes
+# REFERENCE_DIR names a main-line flow folder, which is only read.
+PATHS_OUT      = $(GRADE90_DIR)/paths
+PATHS_LIMIT    = 0
+PATHS_RUNS     = func:slow:setup func:fast:hold shift:fast:hold shift:slow:setup
+REFERENCE_DIR  = build/flow
+REFERENCE_OUT  = $(GRADE90_DIR)/reference
+
+.PHONY: grade90-paths grade90-reference
+grade90-paths:
+	@$(MAKE) --no-print-directory path-reports $(GRADE90_VARS) PATHS_DB=$(GRADE90_DIR)/4_cts.odb PATHS_DIR=$(PATHS_OUT)
+
+# Keep every endpoint within 2.222 ns of failing, which is what the shorter period takes from a full-cycle path
+grade90-reference:
+	@$(MAKE) --no-print-directory path-reports FLOW_DIR=$(REFERENCE_DIR) PATHS_DB=$(REFERENCE_DIR)/4_cts.odb \
+	  PATHS_DIR=$(REFERENCE_OUT) PATHS_LIMIT=2.222
+
+# Run the four sessions side by side at one thread each, which keeps to the flow's four threads
+.PHONY: path-reports
+path-reports:
+	@mkdir -p $(PATHS_DIR)
+	@pids=""; for run in $(PATHS_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
+	  sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  PATHS_DB=$(PATHS_DB) PATHS_SDC=$$sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_CHECK=$$check \
+	    PATHS_SLACK_LIMIT=$(PATHS_LIMIT) THREADS=1 PATHS_OUT=$(PATHS_DIR)/$${mode}_$${corner}_$$check.rpt \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/path_report.tcl > $(PATHS_DIR)/$${mode}_$${corner}_$$check.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^\[paths\] wrote' $(PATHS_DIR)/*.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(PATHS_DIR)/*.log; echo "[paths] FAIL: a report session failed"; exit 1; fi
+	python3 scripts/path_classes.py --out $(PATHS_DIR)/classes.txt $(foreach run,$(PATHS_RUNS),$(PATHS_DIR)/$(subst :,_,$(run)).rpt)
+
+# Reports with a line that the classes do not know, or with times that do not add up, must fail
+.PHONY: path-classes-damage
+path-classes-damage:
+	@status=0; for damage in '0,/library setup time/s//library set-up time/' '0,/slack (/{/slack (/s/[0-9]\./7./}'; do \
+	  sed "$$damage" $(PATHS_OUT)/func_slow_setup.rpt > $(PATHS_OUT)/damaged.rpt; \
+	  if python3 scripts/path_classes.py --out $(PATHS_OUT)/damaged.txt $(PATHS_OUT)/damaged.rpt; then \
+	    echo "[classes] FAIL: the report damaged by '$$damage' was read"; status=1; \
+	  else echo "[classes] the report damaged by '$$damage' fails, as it must"; fi; \
+	done; exit $$status
