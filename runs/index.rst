@@ -250,3 +250,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 541,325
+   * - ``26_grade90_trial.rst``
+     - clock stage at 90 MHz on release 2.0 RTL (goal check missed on skew)
+     - 8
+     - 50,137 (synthesis)
+     - -0.612 (clock stage)
+     - -9.901
+     - +0.111 (ff)
+     - \-
+     - \-
+     - \-
