@@ -251,12 +251,22 @@ reached. Each row links to its record.
      - 0
      - 541,325
    * - ``24_bench_periods.rst``
-     - Testbench at core_clk 10.0 to 13.333 ns on release 2.0's RTL (no build)
+     - testbench at core_clk 10.0 to 13.333 ns on release 2.0's RTL (no build)
      - 8
      - \-
      - \-
      - \-
      - \-
+     - \-
+     - \-
+     - \-
+   * - ``26_grade90_trial.rst``
+     - clock stage at 90 MHz on release 2.0 RTL (goal check missed on skew)
+     - 8
+     - 50,137 (synthesis)
+     - -0.612 (clock stage)
+     - -9.901
+     - +0.111 (ff)
      - \-
      - \-
      - \-
