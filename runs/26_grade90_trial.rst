@@ -329,6 +329,45 @@ paths (+0.413 ns at worst at 75 MHz) are the ones that sizing could not
 bring through, with ``l1_ready``, the dwell and job gates and one hclk
 crossing.
 
+Endpoints under +0.4 ns
+-----------------------
+
+The plan of the grade asks every core_clk endpoint to keep +0.4 ns at the
+clock stage, so the same database was read again with that limit, at ss in
+the functional mode alone::
+
+   make grade90-paths PATHS_LIMIT=0.4 PATHS_OUT=build/grade90/paths_04 PATHS_RUNS=func:slow:setup
+
+It took 22 s and found 524 endpoints under +0.4 ns::
+
+   register to register                         375   -0.612    -8.031  22, 31
+   input port                                    26   -0.414    -1.573  12, 14
+   crossing hclk to core_clk                    105   -0.092    -0.175  16, 17
+   clock gate enable                             18   -0.031    -0.119  12, 14
+
+   u_decoder register -> u_decoder register                      198   -0.612
+   u_mlse register -> u_mlse register                            115   -0.027
+   top register -> u_sched register                               94   -0.092
+   u_sync register -> u_sync register                             34    0.002
+   port port -> top register                                      19   -0.090
+   u_rxlev register -> u_rxlev register                           14    0.003
+   top register -> top register                                   14    0.096
+   u_rxlev register -> top register                               10    0.209
+   u_rxlev register -> u_rxlev gate enable                         8   -0.031
+   u_sync register -> u_sync gate enable                           8    0.296
+   port port -> u_sched register                                   5   -0.414
+   u_sched register -> u_sched gate enable                         2   -0.027
+   port port -> u_decoder register                                 2    0.295
+   u_mlse register -> top register                                 1    0.160
+
+RXLEV's window sum (``u_rxlev.u_power.power[31]``) keeps +0.003 ns over 24
+levels of its carry-select blocks. The equalizer's path metrics, its
+add-compare-select recursion, do not appear, and a ``report_checks`` to
+every ``u_mlse.metric`` flip-flop in a session of its own, loaded as
+``scripts/path_report.tcl`` loads the database, gives +0.407 ns over 18
+levels (``u_mlse.metric[90]`` to ``u_mlse.metric[47]``). That query is not
+part of the make targets.
+
 What was not checked
 --------------------
 
