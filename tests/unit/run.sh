@@ -96,6 +96,17 @@ else
   record decoder fail "build failed, see $out/decoder/build.log"
 fi
 
+# Scheduler job fields against responders of the other units
+# SCHED_RTL can name a copy of ncm_sched.sv to test instead, such as a mutant.
+if build sched $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+    rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_sram_256x32.sv rtl/ncm_sched_divide.sv rtl/ncm_sched_rank.sv \
+    "${SCHED_RTL:-rtl/ncm_sched.sv}" tests/unit/tb_sched.sv; then
+  echo "running sched"
+  simulate sched "$out/sched.log"
+else
+  record sched fail "build failed, see $out/sched/build.log"
+fi
+
 # RXLEV at several rf_clk phases
 phases="0 2900 5800 8700 11600"
 if build rxlev $models/sky130_fd_sc_hd__sdlclkp_1.sv rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv \
