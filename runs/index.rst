@@ -250,6 +250,16 @@ reached. Each row links to its record.
      - 0
      - 0
      - 541,325
+   * - ``25_mutant_tests.rst``
+     - proofs of mutants 7 and 103 in ``make mutant-proof`` and a scheduler unit test that catches mutant 29 (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``27_agc_chain.rst``
      - RTL simulation of the AGC gain latency chain at 11.111 and 13.333 ns (no build)
      - 8
