@@ -260,6 +260,16 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``25_mutant_tests.rst``
+     - proofs of mutants 7 and 103 in ``make mutant-proof`` and a scheduler unit test that catches mutant 29 (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``26_grade90_trial.rst``
      - clock stage at 90 MHz on release 2.0 RTL (goal check missed on skew)
      - 8
