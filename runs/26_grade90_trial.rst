@@ -67,8 +67,9 @@ set_max_delay, both modes           13.333       11.111
 ==================================  ===========  ===========
 
 The comment above the hresetn multicycle now names the 11.083 ns budget.
-The testbench still checks a release window of 1.0 to 13.3 ns after an hclk
-edge, which is release 2.0's and not the grade's.
+When this run was made, the testbench checked a release window of 1.0 to
+13.3 ns after an hclk edge at every period. Run 24 made the window scale
+with the period (11.083 ns at 11.111 ns).
 
 Synthesis got ``SYNTH_DELAY_PS=8900``: the 11.111 ns stage less the same
 flop, uncertainty and derate share that turns 13.333 ns into the main line's

@@ -77,8 +77,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 # hresetn reaches core_clk only at the first stage of the scheduler's two-flop synchronizer (u_sched.u_host_sync),
 # whose only load is the second stage. Capture it at the core edge that ends the hclk cycle in which it is released,
 # because the core edge in mid-cycle comes before its 11.083 ns budget, and a stage that misses or resolves late there
-# takes the value one edge later. The testbench still fails a release outside 1.0 to 13.3 ns after an hclk edge,
-# which is release 2.0's window, not this budget's.
+# takes the value one edge later. The testbench fails any release outside 1.0 ns to the budget after an hclk edge,
+# and scales the budget with the period (11.083 ns at 11.111 ns).
 set_multicycle_path -setup 2 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 set_multicycle_path -hold 1 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 
