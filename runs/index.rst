@@ -290,3 +290,13 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``29_unit_cuts.rst``
+     - adder cuts of the 90 MHz plan synthesized alone (no build)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
