@@ -290,3 +290,13 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``28_latency_cut.rst``
+     - RTL simulation of the FIFO read register cut on a patched copy at 11.111 and 13.333 ns (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
