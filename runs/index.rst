@@ -290,6 +290,16 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``28_latency_cut.rst``
+     - RTL simulation of the FIFO read register cut on a patched copy at 11.111 and 13.333 ns (no build)
+     - 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``29_unit_cuts.rst``
      - adder cuts of the 90 MHz plan synthesized alone (no build)
      - \-
