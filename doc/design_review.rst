@@ -23,7 +23,31 @@ the 512x32 wrapper with the kit's gate and SRAM models, by Liberty look-ups
 at ss, and on the clock-stage log of a trial of the merged RTL. It found no
 register that changes in a cycle in which its gate is closed, no gate that
 adds a cycle to the gain path, and no register left unclocked in scan
-shift. A testbench run is named by its
+shift. Findings R34 to R42 come from a review of the plan of the 90 MHz grade (the
+section "90 MHz grade" of the specification and the sections that it builds
+on, the interface description, runs 24, 26 and 27, the RTL and the trial
+constraints), worked by hand at 11.111 ns and 13.333 ns, by reading the RTL,
+and by simulations outside the project: the sample FIFO without its read
+register against release 2.0's FIFO in Icarus (400 core resets per run with
+rf_clk stopping and restarting, first stages resolving late and a torn write
+pointer, at both periods), the restructured decoder compare on two million
+random cases with ties and wrapped metrics, and the testbench's twelve runs
+on copies of the RTL with the FIFO change and with the planned stale check.
+With the FIFO change alone every run passes at both periods, with
+``agc_latency_cycles`` 12 at 11.111 ns and 11 at 13.333 ns and a best case
+of 9, and the FIFO takes no word from before a release and keeps its order.
+The review found no fault in the port budgets and what they leave in the
+block at both periods, the stage, enable and SRAM half-cycle budgets, the
+``hresetn`` multicycle and its capture edge at the end of the hclk cycle, the
+crossings of each clock pair, the reset chain table with rf_clk running,
+stopped or restarting, the qualified crossing and the capture writes without
+the read register, the decoder compare (the same decision on ties and across
+the modulo-2^12 wrap), the one-hot copy of ``work_entry``, the ``l1_ready``
+selection, the registers behind the wider job gate (each loads under its own
+condition), timing at 75 MHz, and the power estimate, which is an upper bound
+because the gated units clock with the workload and not with the period.
+
+A testbench run is named by its
 ``+test`` argument, and a sign-off check by its name in ``signoff run``.
 
 .. list-table::
@@ -406,3 +430,146 @@ shift. A testbench run is named by its
      - Low
      - Fixed in the specification.
      - Reading of the specification against the RTL
+   * - R34
+     - The plan keeps the BA-count compare of the work entry as a flag that
+       is loaded with the entry and cleared by a count change. A larger
+       ``BA_COUNT`` then makes the running job stale, where release 2.0 and
+       the design rule "Stale jobs" do so only when a smaller count drops
+       the entry. With the flag in a copy of the RTL, the testbench at
+       13.333 ns fails ``+test=boundaries`` and ``+test=derotation`` when
+       ``BA_COUNT`` goes from 1 to 2 during a dwell ("dwell of entry 0 ended
+       after 0 windows with l1_gap high"). A flag that is loaded again at the
+       change is one cycle late instead. In the cycle after a write that
+       drops the work entry (``count_copy`` still old), release 2.0 discards
+       a ``meas_done`` of that cycle, but the flag still shows the entry, so
+       ``dwell_commit`` writes a history word and loads ``gain[e]`` with
+       ``meas_gain_out`` for a dropped entry. The drop clears its count and
+       not its gain, so its next tune word after a later raise differs. The
+       testbench passes this variant, because no run meets that cycle.
+     - Medium
+     - Fixed in the plan. The compare of ``work_entry`` with ``ba_count``
+       stays as in release 2.0. It is a 6-bit compare on the hclk register,
+       and run 26's long path is the 32-to-1 multiplexer of
+       ``entry_written``, which the one-hot copy removes by itself (all
+       twelve runs passed at 13.333 ns with the one-hot copy alone in the
+       review's copy of the RTL).
+     - The grade's testbench runs at 11.111 ns and 13.333 ns
+       (``+test=boundaries`` and ``+test=derotation`` raise ``BA_COUNT`` in
+       a dwell) and the grade's first clock stage. No run drops the work
+       entry in the cycle of ``meas_done``, which the unchanged compare
+       keeps as in release 2.0.
+   * - R35
+     - The plan gives the equalizer's recursion more margin from a compare
+       that reads the sign of the difference beside the candidate sums.
+       Release 2.0's ``ncm_mlse_acs`` already works this way (two carry-save
+       rows into ``split_add``, with both candidate sums formed beside
+       them), so run 26's +0.407 ns on ``u_mlse.metric`` includes it and no
+       planned change touches the loop. That is 0.007 ns above the grade's
+       +0.4 ns rule, which the plan sets because routing and extraction take
+       part of the clock stage's slack. One carry-save level would need
+       ``branch1 - branch0`` registered with the branch metrics, whose path
+       (``u_branch`` to ``branch[190]``, -0.027 ns) is the equalizer's
+       failing one.
+     - Medium
+     - Stated in the plan. A plain addition in the loop is 0.12 ns slower
+       (run 29), so no RTL change is planned for it. The grade's clock
+       stage reports every ``u_mlse.metric`` endpoint, and if the loop falls
+       under the margin the metric registers and their loads are placed as
+       one group.
+     - The grade's first clock stage, sign-off of the grade, and
+       ``eq_cycles`` equal to ``eq_symbols`` in the grade's testbench runs
+   * - R36
+     - The plan says that IDLE with work waiting lasts one cycle. After the
+       last word of a period report is handed over, the scheduler returns to
+       IDLE with ``report_waiting`` high, and ``idle_ready`` stays low until
+       ``rep_sent``. With ``l1_gap`` and ``running`` high, the new enable
+       term then opens the job gate at every edge for as long as layer 1
+       holds ``l1_ready`` low, with a pending reconfirmation too. The
+       function is kept, because every register on ``job_clk`` loads only
+       under its own condition.
+     - Low
+     - Fixed in the plan. The IDLE term of the job gate's enable takes
+       ``~report_waiting``, a register that ``launch`` already requires, so
+       the enable still covers every load.
+     - The gate tests (edge share of the job gate on the workload) and the
+       power of the grade on the workload
+   * - R37
+     - The plan computes the window gate's registered flags from the next
+       values of the phase and lag counters. ``filling`` also depends on
+       ``state`` and ``loaded``, and the lag term on ``state``, ``loaded``
+       and ``lags_done``. A ``filling`` flag taken from the present
+       ``loaded`` still reads 1 in the cycle after the 64th shift (``loaded``
+       63 to 64). With a sample queued (``fifo_ready``), the gate then passes
+       a 65th shift that release 2.0 does not make, and lag 0 correlates a
+       window one sample late. ``lag_stop`` is already a register.
+     - Low
+     - Fixed in the plan. Each flag takes the next values of ``state``,
+       ``loaded``, ``lags_done``, ``phase`` and ``lag``, including their
+       loads at ``sync_start`` and ``pass_start``.
+     - The sync gate tests against the model's results, and the grade's
+       testbench runs
+   * - R38
+     - The plan says that the scan chains do not change. The grade takes 25
+       core_clk flip-flops out (the read register and ``sample_valid``) and
+       adds at least 32 for the one-hot copy of ``work_entry``, 18 for the
+       decoder's cost differences and the new flags, so chains 2 to 7
+       change length and are stitched again by placement.
+     - Low
+     - Fixed in the plan. The chains are stitched again by placement with
+       the same rules (by clock tree, about equal lengths, none ending on a
+       first synchronizer stage).
+     - The scan shift simulation through every chain on the grade's
+       database
+   * - R39
+     - The plan leaves the interface description as it is, although the
+       grade changes what it states. Its section "RF and sequencer timing"
+       delivers a sample at the third core_clk edge after its rf_clk edge
+       (the fourth when late) and raises the gain word at the sixth edge
+       after that, 9 edges after the write edge. Without the read register
+       the gain word comes 8 edges after it. Its port timing table still
+       gives 13.3, 12.0, 6.7, 6.0 and 5.3 ns, the 13.333 ns bound of
+       ``core_rst_n`` and ``seq_*`` changing up to 8.0 ns after an edge,
+       where the grade gives 6.694 ns.
+     - Low
+     - Stated in the plan. When the grade is built, the interface
+       description takes the grade's port budgets and the delivery at the
+       second core_clk edge (the third when late), with the gain word still
+       at the sixth edge after it. Until then it describes release 2.0.
+     - Reading of the interface description against the grade's
+       constraints and the testbench
+   * - R40
+     - The gain-latency table of the grade rests on run 27's closed form.
+       The sweep that measured it (``tests/agc_chain``) checks that the read
+       register holds the last sample and that each stage follows the one
+       before by one edge, so it fails on the grade's RTL, where the squares
+       take the FIFO word at the pop edge. The figures at both ends of the
+       input window and with a late first stage would then stand unmeasured.
+     - Low
+     - Stated in the plan. The sweep's chain becomes eight edges after the
+       first stage's edge, with the squares' inputs checked at the pop
+       edge. Run 28 found the same on the patched copy, where every run of
+       the sweep failed on the read register check while the edges were
+       one shorter.
+     - The gain-latency sweep at 11.111 ns and 13.333 ns, with and without
+       a late first stage
+   * - R41
+     - The comment above the ``hresetn`` multicycle in the trial's
+       ``func.sdc`` says that the testbench fails a release outside 1.0 to
+       13.3 ns after an hclk edge. Since run 24 the testbench scales that
+       window with the period, and at 11.111 ns it fails a release 12 ns
+       after hclk ("outside its input window of 1.0 to 11.083 ns"), so the
+       written reason of the grade's only multicycle exception is wrong.
+     - Low
+     - Fixed. The comment now gives the testbench's window of 1.0 ns to the
+       budget, scaled with the period (11.083 ns at 11.111 ns).
+     - Reading of the grade's constraints against the testbench
+   * - R42
+     - The plan counts 524 endpoints under +0.4 ns, but its groups add up to
+       523. Run 26's list also has one endpoint from the equalizer into a
+       top-level register (+0.160 ns), which no group names, so no planned
+       change is tied to it.
+     - Low
+     - Fixed in the plan. The equalizer's group counts 116 endpoints and
+       names the path into a performance counter, which the plain additions
+       of the counters cover.
+     - The grade's first clock stage read with ``PATHS_LIMIT=0.4``
