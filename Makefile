@@ -223,34 +223,16 @@ gate-tests-break:
 signoff:
 	@scripts/signoff.sh
 
-# 90 MHz grade trial
-# The main flow's stages run on the trial's constraints in a folder of their own, so that no main-line stamp changes.
-# ABC gets 8.9 ns, which is the 11.111 ns stage less the same flop, uncertainty and derate share as the main line's 11 ns.
-GRADE90_DIR   = build/grade90
-GRADE90_STAGE = cts
-GRADE90_VARS  = FLOW_DIR=$(GRADE90_DIR) FUNC_SDC=constraints/grade90/func.sdc SHIFT_SDC=constraints/grade90/shift.sdc \
-                SYNTH_DELAY_PS=8900 THREADS=$(THREADS)
+# Path reports of a stage database at ss for setup and ff for hold in both modes, and their classes
+# PATHS_LIMIT lists every endpoint under that slack; the grade's clock stage must leave +0.4 ns.
+PATHS_STAGE = 4_cts
+PATHS_OUT   = $(FLOW_DIR)/paths/$(PATHS_STAGE)
+PATHS_LIMIT = 0.4
+PATHS_RUNS  = func:slow:setup func:fast:hold shift:fast:hold shift:slow:setup
 
-.PHONY: grade90
-grade90:
-	$(MAKE) $(GRADE90_STAGE) $(GRADE90_VARS)
-
-# Path reports of a clock-stage database at ss for setup and ff for hold, and their classes
-# REFERENCE_DIR names a main-line flow folder, which is only read.
-PATHS_OUT      = $(GRADE90_DIR)/paths
-PATHS_LIMIT    = 0
-PATHS_RUNS     = func:slow:setup func:fast:hold shift:fast:hold shift:slow:setup
-REFERENCE_DIR  = build/flow
-REFERENCE_OUT  = $(GRADE90_DIR)/reference
-
-.PHONY: grade90-paths grade90-reference
-grade90-paths:
-	@$(MAKE) --no-print-directory path-reports $(GRADE90_VARS) PATHS_DB=$(GRADE90_DIR)/4_cts.odb PATHS_DIR=$(PATHS_OUT)
-
-# Keep every endpoint within 2.222 ns of failing, which is what the shorter period takes from a full-cycle path
-grade90-reference:
-	@$(MAKE) --no-print-directory path-reports FLOW_DIR=$(REFERENCE_DIR) PATHS_DB=$(REFERENCE_DIR)/4_cts.odb \
-	  PATHS_DIR=$(REFERENCE_OUT) PATHS_LIMIT=2.222
+.PHONY: paths
+paths:
+	@$(MAKE) --no-print-directory path-reports PATHS_DB=$(FLOW_DIR)/$(PATHS_STAGE).odb PATHS_DIR=$(PATHS_OUT)
 
 # Run the four sessions side by side at one thread each, which keeps to the flow's four threads
 .PHONY: path-reports

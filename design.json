@@ -31,13 +31,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "hclk",
-      "period_ns": 26.666,
-      "target_ns": 26.666
+      "period_ns": 22.222,
+      "target_ns": 22.222
     },
     {
       "port": "rf_clk",

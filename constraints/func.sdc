@@ -1,8 +1,8 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
-create_clock -name hclk -period 26.666 [get_ports hclk]
+create_clock -name core_clk -period 11.111 [get_ports core_clk]
+create_clock -name hclk -period 22.222 [get_ports hclk]
 create_clock -name rf_clk -period 38.461 [get_ports rf_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -39,22 +39,22 @@ set ahb [at_mean_arrival hclk]
 # AHB-Lite, with hresetn released on hclk
 set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
 set_input_delay {*}$ahb -min 1.0 $ahb_inputs
-set_input_delay {*}$ahb -max 13.3 $ahb_inputs
+set_input_delay {*}$ahb -max 11.083 $ahb_inputs
 set_output_delay {*}$ahb -min 0.0 [get_ports {hreadyout hresp hrdata*}]
-set_output_delay {*}$ahb -max 12.0 [get_ports {hreadyout hresp hrdata*}]
+set_output_delay {*}$ahb -max 10.0 [get_ports {hreadyout hresp hrdata*}]
 
 # Layer-1 stream, interrupt and test ports
 set core_inputs [get_ports {l1_ready l1_gap test_mode scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {l1_data* l1_valid l1_last l1_irq scan_out*}]
 set_input_delay {*}$core -min 1.0 $core_inputs
-set_input_delay {*}$core -max 6.7 $core_inputs
+set_input_delay {*}$core -max 5.583 $core_inputs
 set_output_delay {*}$core -min 0.0 $core_outputs
-set_output_delay {*}$core -max 6.0 $core_outputs
+set_output_delay {*}$core -max 5.0 $core_outputs
 
 # scan_in[0] feeds only the rf_clk chain, so its one path is the core_clk to rf_clk crossing bounded below. Its delay
 # counts from the clock edge at the pin for the same reason as the core reset's.
 set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -max 6.7 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -max 5.583 [get_ports {scan_in[0]}]
 
 # RF samples, timed at the pin against the forwarded clock
 set rf_inputs [get_ports {rf_i* rf_q* rf_valid}]
@@ -63,27 +63,28 @@ set_input_delay -clock rf_clk -max 15.4 $rf_inputs
 
 # RF sequencer, where -1.0 ns holds the receiver's 1.0 ns hold time
 set_output_delay {*}$core -min -1.0 [get_ports {seq_gain* seq_arfcn* seq_strobe}]
-set_output_delay {*}$core -max 5.3 [get_ports {seq_gain* seq_arfcn* seq_strobe}]
+set_output_delay {*}$core -max 4.417 [get_ports {seq_gain* seq_arfcn* seq_strobe}]
 
 # The core reset is asynchronous and is synchronized into every domain. Bound it to one core period and leave hold
 # to the synchronizers.
 # Its delay counts from the clock edge at the pin, not from the registers' mean arrival, because the max-delay bound
 # keeps the reference pin's latency and would leave the reset 1.1 ns to cross the die.
 set_input_delay -clock core_clk -min 1.0 [get_ports core_rst_n]
-set_input_delay -clock core_clk -max 6.7 [get_ports core_rst_n]
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_input_delay -clock core_clk -max 5.583 [get_ports core_rst_n]
+set_max_delay 11.111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # hresetn reaches core_clk only at the first stage of the scheduler's two-flop synchronizer (u_sched.u_host_sync),
 # whose only load is the second stage. Capture it at the core edge that ends the hclk cycle in which it is released,
-# because the core edge in mid-cycle comes before its 13.3 ns budget, and a stage that misses or resolves late there
-# takes the value one edge later. The testbench fails any release outside 1.0 to 13.3 ns after an hclk edge.
+# because the core edge in mid-cycle comes before its 11.083 ns budget, and a stage that misses or resolves late there
+# takes the value one edge later. The testbench fails any release outside 1.0 ns to the budget after an hclk edge,
+# and scales the budget with the period (11.083 ns at 11.111 ns).
 set_multicycle_path -setup 2 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 set_multicycle_path -hold 1 -end -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # rf_clk meets core_clk only at the sample FIFO (storage words, Gray pointers) and the rf-side reset clear. Bound
 # each crossing to one core period and leave hold to the synchronizers and the pointer qualification.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks rf_clk] -to [get_clocks core_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks rf_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rf_clk] -to [get_clocks core_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rf_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rf_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rf_clk]

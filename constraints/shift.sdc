@@ -56,7 +56,7 @@ set_output_delay {*}$test -max 20.0 $outputs
 
 # The two test clocks meet only at the sample FIFO, as rf_clk and core_clk do. Keep the functional bound of one
 # core period on each crossing and leave hold to the synchronizers.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks test_clk_rf] -to [get_clocks test_clk]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks test_clk_rf] -to [get_clocks test_clk]
 set_false_path -hold -from [get_clocks test_clk_rf] -to [get_clocks test_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks test_clk_rf]
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks test_clk_rf]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks test_clk_rf]

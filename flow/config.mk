@@ -27,8 +27,8 @@ KLAYOUT_LAYERS   = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
 MACROS     = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
 # Synthesis
-# Aim ABC at the 11 ns of logic that a 13.333 ns stage leaves after flops, uncertainty and derate
-SYNTH_DELAY_PS = 11000
+# Aim ABC at the 8.9 ns of logic that an 11.111 ns stage leaves after flops, uncertainty and derate
+SYNTH_DELAY_PS = 8900
 DONT_USE       = *__probe* *__lpflow* *__einv* *__ebuf* *__clkdly* *__dlymetal* *__sdfrbp* *__sdfxbp* *__sdfsbp* \
                  *__sdfbb* *__sedf*
 SYNTH_DONT_USE = $(DONT_USE) *__dlygate* *__dl* *__edf* *__dfxbp* *__dfrbp* *__dfsbp* *__dfbb* *__dfrtn* *__sdf*

@@ -130,20 +130,10 @@ module ncm_rxlev_fifo (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-    end else begin
-      sample_valid <= pop;
-    end
-  end
-
-  // Read register
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      sample_i <= storage[read_bin[1:0]][11:0];
-      sample_q <= storage[read_bin[1:0]][23:12];
-    end
-  end
+  // Pass each word on in the cycle that pops it. Hold it off while rst_n is asserted, because a pointer torn by the
+  // reset can pop a word in the core_clk edges before core_clr_n falls.
+  assign sample_valid = rst_n && pop;
+  assign sample_i     = storage[read_bin[1:0]][11:0];
+  assign sample_q     = storage[read_bin[1:0]][23:12];
 
 endmodule

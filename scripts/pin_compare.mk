@@ -3,7 +3,7 @@
 FLOW_DIR      ?= build/flow
 CHECKS_DIR    ?= $(FLOW_DIR)/checks
 PIN_LEF       ?= $(FLOW_DIR)/handoff/ncm.lef
-PIN_REFERENCE ?= views/1.2/ncm.lef
+PIN_REFERENCE ?= views/2.0/ncm.lef
 
 .PHONY: pin-compare pin-compare-damage
 

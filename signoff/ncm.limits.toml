@@ -17,18 +17,18 @@ macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0, sky130_sram_1kbyte_1rw1r_3
 
 # Crossings and asynchronous inputs settle within one core_clk period
 [timing]
-max_delay_ns = 13.333
+max_delay_ns = 11.111
 
-# Functional clocks
+# Functional clocks of the 90 MHz grade, hclk at half the core_clk rate
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 13.333
+period_ns = 11.111
 
 [[timing.clock]]
 name = ["hclk"]
 modes = ["func"]
-period_ns = 26.666
+period_ns = 22.222
 
 [[timing.clock]]
 name = ["rf_clk"]
@@ -57,32 +57,35 @@ modes = ["func"]
 input_ns = [2.0, 15.4]
 against = "pin"
 
+# Budgets on core_clk and hclk are the 75 MHz figures times 75/90, so each keeps its share of the period;
+# hold figures stay in ns
+
 # RF sequencer words, receiver hold 1.0 ns
 [[timing.port]]
 name = ["seq_*"]
 modes = ["func"]
-output_ns = [-1.0, 5.3]
+output_ns = [-1.0, 4.417]
 
 # AHB-Lite on hclk
 [[timing.port]]
 name = ["h*"]
 modes = ["func"]
-input_ns = [1.0, 13.3]
-output_ns = [0.0, 12.0]
+input_ns = [1.0, 11.083]
+output_ns = [0.0, 10.0]
 
 # Layer-1 stream and interrupt on core_clk
 [[timing.port]]
 name = ["l1_*"]
 modes = ["func"]
-input_ns = [1.0, 6.7]
-output_ns = [0.0, 6.0]
+input_ns = [1.0, 5.583]
+output_ns = [0.0, 5.0]
 
 # Other ports on core_clk
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [1.0, 6.7]
-output_ns = [0.0, 6.0]
+input_ns = [1.0, 5.583]
+output_ns = [0.0, 5.0]
 
 # Every port in scan shift
 [[timing.port]]
@@ -111,6 +114,17 @@ max = 1.05
 [[goal]]
 figure = "bench_agc_latency_cycles"
 max = 12
+
+# Every bench run at the 90 MHz period, so that the latency and the workload's activity are those of the grade
+[[goal]]
+figure = "bench_max_core_period_ps"
+max = 11111
+
+# Power on the workload at tt in the functional mode: release 2.0's 30.99 mW with all that the design controls
+# scaled to 90 MHz is 32.4 mW, and the 24.0 mW SRAM allowance does not scale
+[[goal]]
+figure = "power_mw"
+max = 34.0
 
 # Outline fixed at RTL freeze: 3246.00 x 1623.00 um, 2:1 at 46% utilization
 [[goal]]

@@ -89,12 +89,12 @@ figure = "die_height_um"
 min = 1623.0
 max = 1623.0
 
-# Power on the workload at tt in the functional mode. Release 1.2 drew 44.88 mW, of which the design controls
-# about 20.9 mW beside the 24.0 mW SRAM allowance (run 16). Release 2.0 must take at least 15% off (38.0 mW). The
-# clock-gating plan gives more: its first routed trial drew 31.4 mW (run 18), so the plan's figure is the goal.
+# Power on the workload at tt in the functional mode. Release 2.0 drew 30.99 mW at 75 MHz (run 22), of which the
+# design controls 6.99 mW beside the 24.0 mW SRAM allowance; scaled to 90 MHz with the grade's changes that is the
+# plan's 32.5 mW, and the goal keeps 0.5 mW for a longer clock tree under the specification's 34.0 mW
 [[goal]]
 figure = "power_mw"
-max = 31.4
+max = 33.0
 
 # Feed points at both ends of every met5 strap, where the modem grid joins the block on its east and west edges
 [power]
