@@ -185,13 +185,18 @@ module ncm_sched (
   assign running       = list_active & ctrl_run;
 
   // Work in progress and its stale check
-  logic [4:0] work_entry;
-  logic       stale;
-  logic       stale_now;
-  logic       work_stale;
+  // work_select is a one-hot copy of work_entry, loaded with it, so that the written flag of the work entry is an
+  // AND-OR of 32 terms and not a 32-to-1 multiplexer behind ba_gen.
+  logic [4:0]  work_entry;
+  logic [31:0] work_select;
+  logic        work_written;
+  logic        stale;
+  logic        stale_now;
+  logic        work_stale;
 
-  assign stale_now  = entry_written[work_entry] | list_cleared | host_reset | ({1'b0, work_entry} >= ba_count);
-  assign work_stale = stale | stale_now;
+  assign work_written = |(entry_written & work_select);
+  assign stale_now    = work_written | list_cleared | host_reset | ({1'b0, work_entry} >= ba_count);
+  assign work_stale   = stale | stale_now;
 
   // Entry selected for the next start or the averaging pass
   logic [5:0] next_entry;
@@ -254,7 +259,7 @@ module ncm_sched (
 
     assign reload = list_wipe | entry_written[e];
     assign drop   = 6'(e) >= ba_count;
-    assign update = dwell_commit & (work_entry == 5'(e));
+    assign update = dwell_commit & work_select[e];
 
     assign entry_valid[e] = count[e] != 4'd0;
 
@@ -839,6 +844,7 @@ module ncm_sched (
   always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       work_entry    <= 5'd0;
+      work_select   <= 32'd1;
       job_kind      <= JOB_RECONF;
       job_arfcn     <= 10'd0;
       fail_reason   <= 2'd0;
@@ -866,12 +872,13 @@ module ncm_sched (
     end else begin
       // Take the fields of a new job
       if (reconf_go) begin
-        meas_mode  <= 2'd1;
-        meas_arfcn <= select_arfcn;
-        meas_gain  <= select_gain;
-        job_kind   <= JOB_RECONF;
-        job_arfcn  <= select_arfcn;
-        work_entry <= select_entry;
+        meas_mode   <= 2'd1;
+        meas_arfcn  <= select_arfcn;
+        meas_gain   <= select_gain;
+        job_kind    <= JOB_RECONF;
+        job_arfcn   <= select_arfcn;
+        work_entry  <= select_entry;
+        work_select <= 32'd1 << select_entry;
       end else if (bcch_go) begin
         meas_mode   <= 2'd2;
         meas_arfcn  <= select_arfcn;
@@ -880,12 +887,14 @@ module ncm_sched (
         job_kind    <= JOB_BCCH;
         job_arfcn   <= select_arfcn;
         work_entry  <= select_entry;
+        work_select <= 32'd1 << select_entry;
         burst       <= 2'd0;
       end else if (dwell_go) begin
-        meas_mode  <= 2'd0;
-        meas_arfcn <= select_arfcn;
-        meas_gain  <= select_gain;
-        work_entry <= select_entry;
+        meas_mode   <= 2'd0;
+        meas_arfcn  <= select_arfcn;
+        meas_gain   <= select_gain;
+        work_entry  <= select_entry;
+        work_select <= 32'd1 << select_entry;
       end
 
       // Equalize the first BCCH burst
