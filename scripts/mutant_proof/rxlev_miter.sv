@@ -88,8 +88,12 @@ module rxlev_miter (
    && `SAME(u_fifo.g_pointer_sync[1].u_read_sync.stage1) && `SAME(u_fifo.g_pointer_sync[1].u_read_sync.q)
    && `SAME(u_fifo.g_pointer_sync[2].u_read_sync.stage1) && `SAME(u_fifo.g_pointer_sync[2].u_read_sync.q)
    && `SAME(u_fifo.write_bin) && `SAME(u_fifo.write_gray) && `SAME(u_fifo.read_gray)
-   && `SAME(u_fifo.storage[0]) && `SAME(u_fifo.storage[1]) && `SAME(u_fifo.storage[2]) && `SAME(u_fifo.storage[3])
-   && `SAME(u_fifo.sample_valid) && `SAME(u_fifo.sample_i) && `SAME(u_fifo.sample_q);
+   && `SAME(u_fifo.storage[0]) && `SAME(u_fifo.storage[1]) && `SAME(u_fifo.storage[2]) && `SAME(u_fifo.storage[3]);
+
+  // The FIFO hands each word on through wires in the cycle that pops it, with no read register
+  logic same_sample;
+
+  assign same_sample = `SAME(u_fifo.pop) && `SAME(u_fifo.sample_valid) && `SAME(u_fifo.sample_i) && `SAME(u_fifo.sample_q);
 
   // Start both copies from the same state, whatever it is
   logic first;
@@ -107,6 +111,7 @@ module rxlev_miter (
   // The count may differ only while idle, where nothing reads it
   always_comb begin
     assert (same_state);
+    assert (same_sample);
     assert (`SAME(windows_left[0]));
     assert (original.state == 3'd0 || `SAME(windows_left));
   end

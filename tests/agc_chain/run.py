@@ -13,12 +13,16 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-SOURCES = ["ncm_sync_bit.sv", "ncm_reset_sync.sv", "ncm_rxlev_fifo.sv", "ncm_rxlev_power.sv", "ncm_rxlev.sv",
-           "ncm_clock_gate.sv"]
+SOURCES = ["ncm_sync_bit.sv", "ncm_reset_sync.sv", "ncm_clock_gate.sv", "ncm_rxlev_fifo.sv", "ncm_rxlev_power.sv",
+           "ncm_rxlev.sv"]
 GATE_MODEL = os.path.join(HERE, "..", "unit", "models", "sky130_fd_sc_hd__sdlclkp_1.sv")
 RF_PERIOD_PS = 38461
 DELAYS_PS = [2000, 15400]
-STAGES = ["write", "stage1", "stage2", "read", "squares", "energy", "sum", "lead", "lookup", "gain"]
+STAGES = ["write", "stage1", "stage2", "pop", "squares", "energy", "sum", "lead", "lookup", "gain"]
+
+# Edge of each stage after the first synchronizer stage: the squares take the FIFO word at the edge that pops it, so
+# the chain from the first stage to the gain word is eight edges long
+CHAIN = {"stage2": 1, "pop": 2, "squares": 2, "energy": 3, "sum": 4, "lead": 5, "lookup": 6, "gain": 7}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("rtl", help="folder with the RXLEV sources")
@@ -30,8 +34,9 @@ parser.add_argument("--late-ps", type=int, default=1000,
                     help="first stage resolves late when its edge is this close after the write edge (0: no late sweep)")
 parser.add_argument("--limit", type=int, default=12)
 parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
-parser.add_argument("--break", dest="broken", choices=["period", "stage"],
-                    help="period: hand the testbench a period 1 ns off; stage: add a third synchronizer flop")
+parser.add_argument("--break", dest="broken", choices=["period", "stage", "read"],
+                    help="period: hand the testbench a period 1 ns off; stage: add a third synchronizer flop; "
+                         "read: put the FIFO read register back")
 options = parser.parse_args()
 periods_ps = [round(period * 1000) for period in (options.period or [11.111, 13.333])]
 os.makedirs(options.work, exist_ok=True)
@@ -47,10 +52,11 @@ def finish(passed, message):
     sys.exit(0 if passed else 1)
 
 
-# Copy the sources, with a third flop in every synchronizer when asked
+# Copy the sources and any other RXLEV submodule, with a third flop in every synchronizer when asked
 rtl = os.path.join(options.work, "rtl")
 shutil.rmtree(rtl, ignore_errors=True)
 os.makedirs(rtl)
+SOURCES += sorted(set(name for name in os.listdir(options.rtl) if re.fullmatch(r"ncm_rxlev_\w+\.sv", name)) - set(SOURCES))
 for name in SOURCES:
     source = os.path.join(options.rtl, name)
     if not os.path.isfile(source):
@@ -65,6 +71,26 @@ if options.broken == "stage":
         finish(False, "could not add the third synchronizer flop")
     open(path, "w").write(changed)
     say("break: every ncm_sync_bit has a third flop, so the chain takes a cycle more")
+if options.broken == "read":
+    path = os.path.join(rtl, "ncm_rxlev_fifo.sv")
+    text = open(path).read()
+    wires = ("  assign sample_valid = rst_n && pop;\n"
+             "  assign sample_i     = storage[read_bin[1:0]][11:0];\n"
+             "  assign sample_q     = storage[read_bin[1:0]][23:12];\n")
+    register = ("  always_ff @(posedge clk or negedge rst_n) begin\n"
+                "    if (!rst_n) sample_valid <= 1'b0;\n"
+                "    else sample_valid <= pop;\n"
+                "  end\n"
+                "  always_ff @(posedge clk) begin\n"
+                "    if (pop) begin\n"
+                "      sample_i <= storage[read_bin[1:0]][11:0];\n"
+                "      sample_q <= storage[read_bin[1:0]][23:12];\n"
+                "    end\n"
+                "  end\n")
+    if text.count(wires) != 1:
+        finish(False, "could not find the FIFO outputs to register")
+    open(path, "w").write(text.replace(wires, register))
+    say("break: the FIFO read register is back, so the squares take the sample an edge after the pop")
 
 # Compile
 binary = os.path.join(options.work, "tb_agc_chain.vvp")
@@ -120,9 +146,10 @@ def check_chain(period, late, fields):
     first = fields["write"] + 1 + fields["late"]
     if fields["stage1"] != first:
         problems.append(f"first stage on edge {fields['stage1']}, expected {first}")
-    for earlier, later in zip(STAGES[1:], STAGES[2:]):
-        if fields[later] != fields[earlier] + 1:
-            problems.append(f"{later} on edge {fields[later]}, one after {earlier} ({fields[earlier]}) expected")
+    for stage, offset in CHAIN.items():
+        if fields[stage] != fields["stage1"] + offset:
+            problems.append(f"{stage} on edge {fields[stage]}, expected {fields['stage1'] + offset} "
+                            f"({offset} after the first stage)")
             break
     return problems
 
@@ -184,9 +211,11 @@ if not outcomes:
 if failed:
     finish(False, f"{failed} of {len(outcomes)} runs failed their checks")
 over = [period for period in periods_ps if worst[period] > options.limit]
+best = {period: min(row["gain"] for key, rows in groups.items() if key[0] == period for row in rows)
+        for period in periods_ps if any(key[0] == period for key in groups)}
 for period in periods_ps:
-    say(f"core_clk {period / 1000:.3f} ns: gain word at most {worst[period]} core cycles after the last sample, "
-        f"limit {options.limit}")
+    say(f"core_clk {period / 1000:.3f} ns: gain word at most {worst[period]} (at best {best.get(period, '-')}) core "
+        f"cycles after the last sample, limit {options.limit}")
 if over:
     finish(False, "over the limit at " + ", ".join(f"{period / 1000:.3f} ns" for period in over))
 finish(True, f"{len(outcomes)} runs within {options.limit} core cycles")

@@ -11,8 +11,8 @@ module tb_agc_chain;
   localparam int  STAGES     = 9;
   localparam int  FIRST_EDGE = 80;
 
-  // Stages after the write edge, in chain order
-  string stage_names [STAGES] = '{"stage1", "stage2", "read", "squares", "energy", "sum", "lead", "lookup", "gain"};
+  // Stages after the write edge, in chain order; the pop edge and the squares share one edge
+  string stage_names [STAGES] = '{"stage1", "stage2", "pop", "squares", "energy", "sum", "lead", "lookup", "gain"};
 
   logic        core_clk = 1'b0;
   logic        rf_clk = 1'b0;
@@ -190,6 +190,33 @@ module tb_agc_chain;
   logic [2:0] first_stage;
   logic       late_used = 1'b0;
 
+  // Hold the FIFO word at the read multiplexer in the middle of each cycle, which the next edge takes if it pops
+  logic        word_valid = 1'b0;
+  logic [23:0] word_taken = 24'd0;
+
+  always @(negedge core_clk) begin
+    word_valid = dut.u_fifo.sample_valid;
+    word_taken = {dut.u_fifo.sample_q, dut.u_fifo.sample_i};
+  end
+
+  // Check the partial squares of the last sample, signed high halves and unsigned low halves
+  task automatic check_squares();
+    logic signed [5:0] i_high;
+    logic signed [5:0] q_high;
+    logic signed [6:0] i_low;
+    logic signed [6:0] q_low;
+    i_high = last_word[11:6];
+    q_high = last_word[23:18];
+    i_low  = {1'b0, last_word[5:0]};
+    q_low  = {1'b0, last_word[17:12]};
+    if (dut.u_power.i_high_square !== 11'(i_high * i_high) || dut.u_power.q_high_square !== 11'(q_high * q_high)
+        || dut.u_power.i_cross !== 12'(i_high * i_low) || dut.u_power.q_cross !== 12'(q_high * q_low)
+        || dut.u_power.i_low_square !== 12'(last_word[5:0] * last_word[5:0])
+        || dut.u_power.q_low_square !== 12'(last_word[17:12] * last_word[17:12])) begin
+      fail("partial squares at the pop edge are not those of the last sample");
+    end
+  endtask
+
   always @(posedge core_clk) begin
     #1;
     if (write_time > 0) begin
@@ -204,8 +231,9 @@ module tb_agc_chain;
       note(6, dut.u_power.norm_done && seen[5]);
       note(7, dut.u_power.db_valid && seen[6]);
       note(8, seq_strobe && seen[7]);
-      if (seen[2] && stage_cycle[2] == cycle && {dut.u_fifo.sample_q, dut.u_fifo.sample_i} != last_word) begin
-        fail("read register does not hold the last sample");
+      if (seen[2] && stage_cycle[2] == cycle) begin
+        if (!word_valid || word_taken != last_word) fail("the pop edge did not take the last sample from the FIFO word");
+        check_squares();
       end
     end
   end

@@ -273,8 +273,9 @@ module tb_rxlev_gate;
     cfg_rxlev_offset = 8'(draw(256));
   endtask
 
-  // Wait for the end of a dwell, or cut it after a drawn number of cycles
-  task automatic run_dwell(input integer number, input integer mode, input integer ending, input integer cut_after);
+  // Wait for the end of a dwell, or cut it after a drawn number of cycles or by an abort in a given state
+  task automatic run_dwell(input integer number, input integer mode, input integer ending, input integer cut_after,
+                           input integer cut_state = 0);
     integer waited;
     integer strobes;
     integer writes;
@@ -331,6 +332,14 @@ module tb_rxlev_gate;
           default: ;
         endcase
       end
+
+      // Abort at a drawn cycle of the given state, which the open copy shows after the edge
+      if (cut_state != 0 && u_open.state == 3'(cut_state) && draw(4) == 0) begin
+        meas_abort = 1'b1;
+        next_cycle(1);
+        meas_abort = 1'b0;
+        cut_state  = 0;
+      end
     end
     rf_on = 1'b1;
     if (waited >= 200000) fail($sformatf("dwell %0d did not end", number));
@@ -347,6 +356,7 @@ module tb_rxlev_gate;
     integer ending;
     integer shift_dwell;
     integer shift_power;
+    integer number;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("dwells=%d", dwells));
@@ -374,8 +384,19 @@ module tb_rxlev_gate;
     spacing = 24;
     run_dwell(4, 0, NORMAL, 0);
 
+    // Abort a dwell in each state that a cut can meet, so that every seed covers them whatever the sample timing
+    number = 5;
+    spacing = 4;
+    for (integer target = 1; target < 7; target = target + 1) begin
+      for (integer tries = 0; target != 3 && state_stops[target] == 0 && tries < 8; tries = tries + 1) begin
+        mode = (target == 4) ? 1 : (target >= 5) ? 2 : 0;
+        run_dwell(number, mode, ABORT, 0, target);
+        number = number + 1;
+      end
+    end
+
     // Random dwells, mostly cut short
-    for (integer number = 5; number < 5 + dwells; number = number + 1) begin
+    for (integer last = number + dwells; number < last; number = number + 1) begin
       integer pick;
       pick    = draw(8);
       spacing = (pick < 4) ? 4 : (pick < 6) ? 1 + draw(3) : (pick == 6) ? 6 : 24;
