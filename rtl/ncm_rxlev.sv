@@ -54,19 +54,25 @@ module ncm_rxlev (
   logic        sample_valid;
   logic [11:0] sample_i;
   logic [11:0] sample_q;
+  logic        core_clr_n;
+  logic [2:0]  write_gray_core;
+  logic [2:0]  read_gray;
 
   ncm_rxlev_fifo u_fifo (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .core_rst_n   (core_rst_n),
-    .test_mode    (test_mode),
-    .rf_clk       (rf_clk),
-    .rf_i         (rf_i),
-    .rf_q         (rf_q),
-    .rf_valid     (rf_valid),
-    .sample_valid (sample_valid),
-    .sample_i     (sample_i),
-    .sample_q     (sample_q)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
+    .rf_clk          (rf_clk),
+    .rf_i            (rf_i),
+    .rf_q            (rf_q),
+    .rf_valid        (rf_valid),
+    .sample_valid    (sample_valid),
+    .sample_i        (sample_i),
+    .sample_q        (sample_q),
+    .core_clr_n      (core_clr_n),
+    .write_gray_core (write_gray_core),
+    .read_gray       (read_gray)
   );
 
   // Gap and command inputs
@@ -91,10 +97,22 @@ module ncm_rxlev (
   logic dwell_enable;
   logic dwell_clk;
 
-  // Open the gate for a start, a sample or the end of a dwell, a window result, and the edge after a done or strobe
-  // pulse, which clears it. Between samples of a dwell it stays closed.
-  assign dwell_enable = (meas_start && !running) || (sample_valid && running) || stop || db_valid || (state == CLOSE) ||
-                        meas_done || seq_strobe;
+  // Build the enable from registers alone in a module that synthesis keeps until the logic is mapped, because it
+  // otherwise shares gates with the next-state logic and misses the gate's setup. Between samples it stays closed.
+  ncm_rxlev_dwell_enable u_dwell_enable (
+    .rst_n           (rst_n),
+    .core_clr_n      (core_clr_n),
+    .write_gray_core (write_gray_core),
+    .read_gray       (read_gray),
+    .meas_start      (meas_start),
+    .meas_abort      (meas_abort),
+    .gap             (gap),
+    .db_valid        (db_valid),
+    .state           (state),
+    .meas_done       (meas_done),
+    .seq_strobe      (seq_strobe),
+    .enable          (dwell_enable)
+  );
 
   ncm_clock_gate u_dwell_gate (
     .clk         (clk),

@@ -12,7 +12,11 @@ module ncm_rxlev_fifo (
 
   output logic        sample_valid,
   output logic [11:0] sample_i,
-  output logic [11:0] sample_q
+  output logic [11:0] sample_q,
+
+  output logic        core_clr_n,
+  output logic [2:0]  write_gray_core,
+  output logic [2:0]  read_gray
 );
 
   // RF side resets
@@ -33,8 +37,6 @@ module ncm_rxlev_fifo (
   );
 
   // Core side clear for the read pointer
-  logic core_clr_n;
-
   ncm_sync_bit u_core_clr (
     .clk (clk),
     .d   (core_rst_n | test_mode),
@@ -42,8 +44,6 @@ module ncm_rxlev_fifo (
   );
 
   logic [2:0]  write_gray;
-  logic [2:0]  read_gray;
-  logic [2:0]  write_gray_core;
   logic [2:0]  read_gray_rf;
   logic [23:0] storage [4];
 

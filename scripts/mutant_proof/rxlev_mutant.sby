@@ -19,7 +19,7 @@ cover: smtbmc yices
 
 [script]
 read_verilog -formal start_marker.v
-read_slang --top rxlev_miter ncm_sync_bit.sv ncm_reset_sync.sv sky130_fd_sc_hd__sdlclkp_1.sv ncm_clock_gate.sv ncm_rxlev_fifo.sv ncm_rxlev_power.sv ncm_rxlev.sv ncm_rxlev_mutant.sv rxlev_miter.sv
+read_slang --top rxlev_miter ncm_sync_bit.sv ncm_reset_sync.sv sky130_fd_sc_hd__sdlclkp_1.sv ncm_clock_gate.sv ncm_rxlev_fifo.sv ncm_rxlev_power.sv ncm_rxlev_dwell_enable.sv ncm_rxlev.sv ncm_rxlev_mutant.sv rxlev_miter.sv
 proc -norom
 memory_map
 prep -top rxlev_miter
@@ -32,6 +32,7 @@ rtl/ncm_reset_sync.sv
 rtl/ncm_clock_gate.sv
 rtl/ncm_rxlev_fifo.sv
 rtl/ncm_rxlev_power.sv
+rtl/ncm_rxlev_dwell_enable.sv
 rtl/ncm_rxlev.sv
 tests/unit/models/sky130_fd_sc_hd__sdlclkp_1.sv
 hold: ncm_rxlev_mutant.sv build/mutant_proof/ncm_rxlev_hold.sv

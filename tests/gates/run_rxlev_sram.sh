@@ -27,7 +27,8 @@ pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 cells=$pdk/sky130_fd_sc_hd/verilog
 srams=$pdk/sky130_sram_macros/verilog
 macros="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8"
-rxlev_rtl="rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_reset_sync.sv rtl/ncm_rxlev_fifo.sv rtl/ncm_rxlev_power.sv"
+rxlev_rtl="rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_reset_sync.sv rtl/ncm_rxlev_fifo.sv rtl/ncm_rxlev_power.sv
+           rtl/ncm_rxlev.sv"
 sram_rtl="rtl/ncm_clock_gate.sv rtl/ncm_sram_512x32.sv rtl/ncm_sram_256x32.sv rtl/ncm_sram_1024x8.sv"
 mkdir -p "$out/models"
 passed=0
@@ -99,13 +100,15 @@ rxlev_sources() {
   echo tests/gates/tb_rxlev_gate.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $rxlev_rtl "$1"
 }
 
+dwell_enable=rtl/ncm_rxlev_dwell_enable.sv
+
 sram_sources() {
   echo tests/gates/tb_sram_gate.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out"/models/*.v $sram_rtl
 }
 
 if [[ $mode == test ]]; then
   # Gated RXLEV against its copy with every gate open, at three seeds
-  if build rxlev_gate tb_rxlev_gate $(rxlev_sources rtl/ncm_rxlev.sv); then
+  if build rxlev_gate tb_rxlev_gate $(rxlev_sources $dwell_enable); then
     for seed in 1 2 3; do
       simulate rxlev_gate "$out/rxlev_gate_seed_$seed.log" +seed=$seed +dwells=150
     done
@@ -126,17 +129,17 @@ else
 
   # Drop the window-result term from the dwell gate's enable, in a copy of the RTL
   mkdir -p "$out/break"
-  term='|| stop || db_valid ||'
-  [[ $(grep -c -F -- "$term" rtl/ncm_rxlev.sv) == 1 ]] || give_up "the dwell enable term to drop was not found"
-  sed "s/|| stop || db_valid ||/|| stop ||/" rtl/ncm_rxlev.sv > "$out/break/ncm_rxlev.sv"
-  if build rxlev_dropped_term tb_rxlev_gate $(rxlev_sources "$out/break/ncm_rxlev.sv"); then
+  term='db_valid || meas_done || seq_strobe;'
+  [[ $(grep -c -F -- "$term" $dwell_enable) == 1 ]] || give_up "the dwell enable term to drop was not found"
+  sed "s/db_valid || meas_done || seq_strobe;/meas_done || seq_strobe;/" $dwell_enable > "$out/break/ncm_rxlev_dwell_enable.sv"
+  if build rxlev_dropped_term tb_rxlev_gate $(rxlev_sources "$out/break/ncm_rxlev_dwell_enable.sv"); then
     simulate rxlev_dropped_term "$out/rxlev_dropped_term.log" +seed=1 +dwells=150
   else
     record rxlev_dropped_term fail "build failed, see $out/rxlev_dropped_term.build.log"
   fi
 
   # Force one gate open, or one macro clock open or shut
-  if build rxlev_gate tb_rxlev_gate $(rxlev_sources rtl/ncm_rxlev.sv); then
+  if build rxlev_gate tb_rxlev_gate $(rxlev_sources $dwell_enable); then
     simulate rxlev_gate "$out/rxlev_forced_open.log" +seed=1 +dwells=150 +break_open
   else
     record rxlev_forced_open fail "build failed, see $out/rxlev_gate.build.log"
