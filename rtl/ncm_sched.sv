@@ -581,6 +581,145 @@ module ncm_sched (
   assign dwell_go    = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry < ba_count) & gap;
   assign launch      = reconf_go | bcch_go | dwell_go;
 
+  // Next state for each value of rep_ready
+  // rep_ready follows l1_ready, which arrives late in the cycle, so both next states are formed without it and
+  // rep_ready selects between them in the last multiplexer.
+  state_t state_if_waiting;
+  state_t state_if_ready;
+
+  always_comb begin
+    state_if_waiting = state;
+    case (state)
+      IDLE: begin
+        if (reconf_go | bcch_go) begin
+          state_if_waiting = CAPTURE_RUN;
+        end else if (average_go) begin
+          state_if_waiting = AVERAGE_READ;
+        end else if (dwell_go) begin
+          state_if_waiting = DWELL_RUN;
+        end
+      end
+
+      DWELL_RUN: begin
+        if (meas_done) begin
+          state_if_waiting = IDLE;
+        end
+      end
+
+      AVERAGE_READ: begin
+        if (average_step == 3'd7) begin
+          state_if_waiting = AVERAGE_DRAIN;
+        end
+      end
+
+      AVERAGE_DRAIN: begin
+        if (divide_start) begin
+          state_if_waiting = AVERAGE_DIVIDE;
+        end
+      end
+
+      AVERAGE_DIVIDE: begin
+        if (divide_done) begin
+          if (average_entry == 5'd31) begin
+            state_if_waiting = PERIOD_END;
+          end else begin
+            state_if_waiting = AVERAGE_READ;
+          end
+        end
+      end
+
+      PERIOD_END: begin
+        state_if_waiting = REPORT;
+      end
+
+      REPORT, FAILURE_REPORT: begin
+        state_if_waiting = state;
+      end
+
+      RECONF_SELECT: begin
+        if (report_period < {5'd0, ranked}) begin
+          state_if_waiting = IDLE;
+        end
+      end
+
+      CAPTURE_RUN: begin
+        if (meas_done) begin
+          if (work_stale | ~meas_ok) begin
+            state_if_waiting = IDLE;
+          end else if (job_kind == JOB_RECONF) begin
+            state_if_waiting = SYNC_RUN;
+          end else begin
+            state_if_waiting = EQ_RUN;
+          end
+        end
+      end
+
+      SYNC_RUN: begin
+        if (sync_done) begin
+          if (work_stale) begin
+            state_if_waiting = IDLE;
+          end else if (fcch_found & sch_found) begin
+            state_if_waiting = EQ_RUN;
+          end else begin
+            state_if_waiting = FAILURE_REPORT;
+          end
+        end
+      end
+
+      EQ_RUN: begin
+        if (eq_done) begin
+          if (work_stale) begin
+            state_if_waiting = IDLE;
+          end else if ((job_kind == JOB_RECONF) | (burst == 2'd3)) begin
+            state_if_waiting = DECODE_WAIT;
+          end
+        end
+      end
+
+      DECODE_WAIT: begin
+        if (work_stale) begin
+          state_if_waiting = IDLE;
+        end else if (~dec_busy) begin
+          state_if_waiting = DECODE_RUN;
+        end
+      end
+
+      DECODE_RUN: begin
+        if (dec_done) begin
+          if (work_stale) begin
+            state_if_waiting = IDLE;
+          end else begin
+            state_if_waiting = DECODE_SEND;
+          end
+        end
+      end
+
+      DECODE_SEND: begin
+        if (work_stale | dec_sent) begin
+          state_if_waiting = IDLE;
+        end
+      end
+
+      default: begin
+        state_if_waiting = IDLE;
+      end
+    endcase
+  end
+
+  // Only a report word that is taken moves the sequence on
+  always_comb begin
+    state_if_ready = state_if_waiting;
+    if (state == FAILURE_REPORT) begin
+      state_if_ready = IDLE;
+    end else if ((state == REPORT) & (report_word == 3'd6)) begin
+      if (ctrl_reconf & running & (ranked != 3'd0)) begin
+        state_if_ready = RECONF_SELECT;
+      end else begin
+        state_if_ready = IDLE;
+      end
+    end
+  end
+
   // Sequence and command strobes on the free-running clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -595,6 +734,7 @@ module ncm_sched (
       eq_start       <= 1'b0;
       dec_start      <= 1'b0;
     end else begin
+      state      <= rep_ready ? state_if_ready : state_if_waiting;
       meas_start <= 1'b0;
       meas_abort <= 1'b0;
       sync_start <= 1'b0;
@@ -625,82 +765,31 @@ module ncm_sched (
             meas_start <= 1'b1;
             stale      <= 1'b0;
           end
-          if (reconf_go | bcch_go) begin
-            state <= CAPTURE_RUN;
-          end else if (average_go) begin
-            state <= AVERAGE_READ;
-          end else if (dwell_go) begin
-            state <= DWELL_RUN;
-          end
         end
 
         DWELL_RUN: begin
-          if (meas_done) begin
-            if (dwell_commit) begin
-              next_entry <= next_entry + 6'd1;
-            end
-            state <= IDLE;
-          end
-        end
-
-        AVERAGE_READ: begin
-          if (average_step == 3'd7) begin
-            state <= AVERAGE_DRAIN;
-          end
-        end
-
-        AVERAGE_DRAIN: begin
-          if (divide_start) begin
-            state <= AVERAGE_DIVIDE;
-          end
-        end
-
-        AVERAGE_DIVIDE: begin
-          if (divide_done) begin
-            if (average_entry == 5'd31) begin
-              state <= PERIOD_END;
-            end else begin
-              state <= AVERAGE_READ;
-            end
+          if (dwell_commit) begin
+            next_entry <= next_entry + 6'd1;
           end
         end
 
         PERIOD_END: begin
           next_entry <= 6'd0;
-          state      <= REPORT;
-        end
-
-        REPORT: begin
-          if (rep_ready & (report_word == 3'd6)) begin
-            if (ctrl_reconf & running & (ranked != 3'd0)) begin
-              state <= RECONF_SELECT;
-            end else begin
-              state <= IDLE;
-            end
-          end
         end
 
         RECONF_SELECT: begin
           if (report_period < {5'd0, ranked}) begin
             reconf_pending <= 1'b1;
-            state          <= IDLE;
           end
         end
 
         CAPTURE_RUN: begin
-          if (meas_done) begin
-            if (work_stale) begin
-              reconf_pending <= 1'b0;
-              state          <= IDLE;
-            end else if (~meas_ok) begin
-              state <= IDLE;
-            end else if (job_kind == JOB_RECONF) begin
-              sync_start <= 1'b1;
-              state      <= SYNC_RUN;
-            end else begin
-              eq_start <= 1'b1;
-              state    <= EQ_RUN;
-            end
+          if (meas_done & work_stale) begin
+            reconf_pending <= 1'b0;
+          end
+          if (meas_done & ~work_stale & meas_ok) begin
+            sync_start <= job_kind == JOB_RECONF;
+            eq_start   <= job_kind == JOB_BCCH;
           end
         end
 
@@ -708,12 +797,8 @@ module ncm_sched (
           if (sync_done) begin
             if (work_stale) begin
               reconf_pending <= 1'b0;
-              state          <= IDLE;
             end else if (fcch_found & sch_found) begin
               eq_start <= 1'b1;
-              state    <= EQ_RUN;
-            end else begin
-              state <= FAILURE_REPORT;
             end
           end
         end
@@ -722,11 +807,8 @@ module ncm_sched (
           if (eq_done) begin
             if (work_stale) begin
               reconf_pending <= 1'b0;
-              state          <= IDLE;
             end else if ((job_kind == JOB_BCCH) & (burst != 2'd3)) begin
               eq_start <= 1'b1;
-            end else begin
-              state <= DECODE_WAIT;
             end
           end
         end
@@ -734,41 +816,31 @@ module ncm_sched (
         DECODE_WAIT: begin
           if (work_stale) begin
             reconf_pending <= 1'b0;
-            state          <= IDLE;
           end else if (~dec_busy) begin
             dec_start  <= 1'b1;
             dec_cancel <= 1'b0;
-            state      <= DECODE_RUN;
           end
         end
 
         DECODE_RUN: begin
-          if (dec_done) begin
-            if (work_stale) begin
-              reconf_pending <= 1'b0;
-              state          <= IDLE;
-            end else begin
-              state <= DECODE_SEND;
-            end
+          if (dec_done & work_stale) begin
+            reconf_pending <= 1'b0;
           end
         end
 
         DECODE_SEND: begin
           if (work_stale | dec_sent) begin
             reconf_pending <= 1'b0;
-            state          <= IDLE;
           end
         end
 
         FAILURE_REPORT: begin
           if (rep_ready) begin
             reconf_pending <= 1'b0;
-            state          <= IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
 
@@ -778,6 +850,13 @@ module ncm_sched (
       end
     end
   end
+
+  // Report word count for each value of rep_ready
+  logic [2:0] word_if_waiting;
+  logic [2:0] word_if_ready;
+
+  assign word_if_waiting = (state == PERIOD_END) ? 3'd0 : report_word;
+  assign word_if_ready   = (state == REPORT) ? report_word + 3'd1 : word_if_waiting;
 
   // Averaging pass and period counters on the table clock
   always_ff @(posedge table_clk or negedge rst_n) begin
@@ -805,12 +884,9 @@ module ncm_sched (
       if (state == PERIOD_END) begin
         report_period <= period;
         period        <= period + 8'd1;
-        report_word   <= 3'd0;
       end
 
-      if ((state == REPORT) & rep_ready) begin
-        report_word <= report_word + 3'd1;
-      end
+      report_word <= rep_ready ? word_if_ready : word_if_waiting;
 
       // Find the period number modulo the ranked count by repeated subtraction
       if (state == RECONF_SELECT) begin
