@@ -900,15 +900,19 @@ module ncm_sched (
   end
 
   // Job fields on their own gated clock
-  // The gate opens in the cycles that can load a field: a job start, the end of each step, the decoder hand-over,
-  // a new BCCH command and the SCH result. It also opens while srst_n is low, because sch_result takes a synchronous
-  // clear.
+  // The gate opens in the cycles that can load a field: IDLE while work waits in the gap and no report waits (a
+  // superset of launch), the end of each step, the decoder hand-over, a new BCCH command and DECODE_SEND with
+  // dec_sent (a superset of reconf_sch_done). The enable does not read the stale check, so it meets the gate's
+  // earlier setup, and every register keeps its own load condition, so an extra edge changes nothing. The gate also
+  // opens while srst_n is low, because sch_result takes a synchronous clear.
   logic job_enable;
+  logic job_waiting;
   logic step_end;
 
+  assign job_waiting = (state == IDLE) & gap & ~report_waiting & (reconf_pending | bcch_busy | running);
   assign step_end = ((state == CAPTURE_RUN) & meas_done) | ((state == SYNC_RUN) & sync_done)
                   | ((state == EQ_RUN) & eq_done) | (state == DECODE_WAIT) | ((state == DECODE_RUN) & dec_done);
-  assign job_enable = ~srst_n | launch | step_end | bcch_accept | reconf_sch_done;
+  assign job_enable = ~srst_n | job_waiting | step_end | bcch_accept | ((state == DECODE_SEND) & dec_sent);
 
   ncm_clock_gate u_job_gate (
     .clk         (clk),
