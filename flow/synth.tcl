@@ -13,6 +13,10 @@ foreach macro $::env(MACROS) {
 read_slang --top ncm -G SCH_TAPS=$::env(SCH_TAPS) {*}$::env(RTL_FILES)
 hierarchy -check -top ncm
 
+# Keep the dwell gate's enable apart from RXLEV's next-state logic until the logic is mapped, so that it shares no
+# gates with the slower decode (the specification, section Clock gate enables)
+setattr -mod -set keep_hierarchy 1 ncm_rxlev_dwell_enable*
+
 # Map generic logic
 # Use Kogge-Stone carry logic in every adder. The ripple and Brent-Kung forms left the channel estimate's sum
 # 9.5 ns over the period at the slow corner, and this cuts that to 4.9 ns for 6% more cells.
@@ -30,6 +34,11 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 }
 dfflibmap -liberty $::env(LIB_SLOW) {*}$dont_use
 abc -liberty $::env(LIB_SLOW) -D $::env(SYNTH_DELAY_PS) {*}$dont_use
+opt_clean -purge
+
+# Flatten the kept modules once they are mapped
+setattr -mod -unset keep_hierarchy
+flatten
 opt_clean -purge
 
 # Tie constants and clean up

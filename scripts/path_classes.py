@@ -391,6 +391,15 @@ def summarize(file_name, output):
                   f"{flag}\n")
         write("\n")
 
+    # Path metric registers of the equalizer, one line each
+    if "metric" in sections:
+        paths = sorted(sections["metric"], key=lambda path: path.slack)
+        write(f"-- equalizer path metrics: {len(paths)} endpoints, {sum(p.slack < 0 for p in paths)} failing, "
+              f"{sum(p.slack < limit for p in paths)} under the limit\n")
+        for path in paths:
+            write(f"  {path.end:40s} {fmt(path.slack)}  from {path.start}  levels {path.levels}\n")
+        write("\n")
+
     # SRAM reads and inputs by macro
     for section, side in (("sram_read", "start"), ("sram_input", "end")):
         if section not in sections:

@@ -82,6 +82,17 @@ if {[llength $srams]} {
   report_checks -path_delay $delay -to $inputs -group_path_count 100000 -endpoint_path_count 1 {*}$format >> $out
 }
 
+# Report every path metric register of the equalizer, since its one-cycle recursion keeps the least margin
+if {$delay eq "max" && $mode eq "func"} {
+  set metric [get_pins -quiet u_mlse.metric*/D]
+  if {[llength $metric] == 0} {
+    puts "\[paths\] FAIL: no u_mlse.metric register found"
+    exit 1
+  }
+  section metric
+  report_checks -path_delay $delay -to $metric -group_path_count 100000 -endpoint_path_count 1 {*}$format >> $out
+}
+
 # Report the worst path of each data port
 section ports
 foreach port [get_ports *] {
