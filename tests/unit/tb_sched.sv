@@ -17,6 +17,10 @@ module tb_sched;
   localparam logic [9:0] ARFCN_0 = 10'd17;
   localparam logic [9:0] ARFCN_1 = 10'd742;
 
+  // Gain loaded into each entry by the list reset, and the step that each dwell reports
+  localparam logic [5:0] GAIN_INIT = 6'd24;
+  localparam logic [5:0] GAIN_STEP = 6'd3;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic srst_n = 1'b0;
@@ -110,7 +114,7 @@ module tb_sched;
     .ba_clear_gen  (1'b0),
     .ctrl_run      (ctrl_run),
     .ctrl_reconf   (ctrl_reconf),
-    .cfg_gain_init (6'd24),
+    .cfg_gain_init (GAIN_INIT),
     .bcch_gen      (bcch_gen),
     .bcch_entry    (bcch_entry),
     .bcch_tsc      (bcch_tsc),
@@ -270,6 +274,16 @@ module tb_sched;
     job_open = 1'b0;
   endtask
 
+  // Expected gain of each entry, which only an accepted dwell changes
+  logic [5:0] entry_gain [2] = '{GAIN_INIT, GAIN_INIT};
+  int         dwell_entry;
+  int         dwells_checked = 0;
+
+  // A BA list write that drops entry 1 in the cycle of its dwell's meas_done
+  bit drop_armed = 1'b0;
+  bit drop_done = 1'b0;
+  int drop_dwells = 0;
+
   // Responders for RXLEV, sync, the equalizer, the decoder and the layer-1 stream
   int meas_left = 0;
   int sync_left = 0;
@@ -294,7 +308,16 @@ module tb_sched;
         if (meas_busy) fail("meas_start while RXLEV is busy");
         meas_busy = 1'b1;
         meas_left = (meas_mode == 2'd0) ? 18 : 40;
-        if (meas_mode != 2'd0) begin
+        if (meas_mode == 2'd0) begin
+          dwell_entry = (meas_arfcn == ARFCN_1) ? 1 : 0;
+          if (meas_arfcn != entry_arfcn(dwell_entry)) fail($sformatf("dwell on carrier %0d", meas_arfcn));
+          if (meas_gain != entry_gain[dwell_entry]) begin
+            fail($sformatf("dwell of entry %0d starts at gain %0d, expected %0d", dwell_entry, meas_gain,
+                           entry_gain[dwell_entry]));
+          end
+          dwells_checked++;
+          if (drop_done && dwell_entry == 1) drop_dwells++;
+        end else begin
           if (job_open) fail("a capture starts before the last job reached the decoder");
           job_open   = 1'b1;
           job_kind   = (meas_mode == 2'd1) ? KIND_SCH : KIND_BCCH;
@@ -312,6 +335,18 @@ module tb_sched;
           meas_ok       = 1'b1;
           meas_level    = 6'(20 + 7 * (meas_arfcn == ARFCN_1));
           meas_gain_out = meas_gain;
+          if (meas_mode == 2'd0) begin
+            meas_gain_out = meas_gain + GAIN_STEP;
+            if (drop_armed && dwell_entry == 1) begin
+              // Lower BA_COUNT to 1 as the result arrives, so that the dwell is stale and its gain is discarded
+              ba_count   = 6'd1;
+              drop_armed = 1'b0;
+              drop_done  = 1'b1;
+              $display("BA_COUNT lowered to 1 in the cycle of entry 1's meas_done, gain %0d discarded", meas_gain_out);
+            end else begin
+              entry_gain[dwell_entry] = meas_gain_out;
+            end
+          end
         end
       end
 
@@ -432,11 +467,21 @@ module tb_sched;
       wait_jobs(2 * round + 1);
       wait_jobs(2 * round + 2);
     end
+
+    // Drop entry 1 in the cycle of its meas_done, then raise BA_COUNT again and check the gain of its next dwell
+    drop_armed = 1'b1;
+    for (int limit = 40000; !drop_done && limit > 0; limit--) step();
+    if (!drop_done) fail("no dwell of entry 1 to drop");
+    repeat (50) step();
+    ba_count = 6'd2;
+    for (int limit = 40000; drop_dwells == 0 && limit > 0; limit--) step();
+    if (drop_dwells == 0) fail("entry 1 was not measured again after BA_COUNT returned to 2");
     repeat (200) step();
 
     // Count what was covered
     $display("%0d decoder jobs (%0d BCCH, %0d SCH), %0d failure reports, %0d period reports", decoder_jobs, bcch_decoded,
              sch_decoded, failure_reports, periods);
+    $display("%0d dwell gains checked, %0d dwells of entry 1 after the drop", dwells_checked, drop_dwells);
     if (bcch_decoded < BCCH_JOBS) fail($sformatf("%0d BCCH decoder jobs, expected %0d", bcch_decoded, BCCH_JOBS));
     if (sch_decoded < SCH_JOBS) fail($sformatf("%0d SCH decoder jobs, expected %0d", sch_decoded, SCH_JOBS));
     if (failure_reports != 1) fail($sformatf("%0d failure reports, expected 1", failure_reports));
