@@ -475,6 +475,63 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $:
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
 
+# Give the leaf level of the tree below a root net, and each of its nets with its level in buffers and its register
+# clock pins
+proc tree_levels {root} {
+  set leaf_depth 0
+  set levels {}
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net depth]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *__*df* [[$inst getMaster] getName]]} {
+        lappend pins $iterm
+      } elseif {[string match *__*buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet] [expr {$depth + 1}]
+      }
+    }
+    if {[llength $pins]} {
+      set leaf_depth [expr {max($leaf_depth, $depth)}]
+    }
+    lappend levels $net $depth $pins
+  }
+  return [list $leaf_depth $levels]
+}
+
+# Move each register above the leaf level of its tree to the nearest leaf buffer of the same tree
+# The tree builder can leave a register on an upper buffer beside that buffer's leaf buffers, and the register then
+# takes its clock a stage early. In run 26 two such registers set the core_clk skew at 0.617 ns.
+set lowered 0
+foreach root $tree_nets {
+  lassign [tree_levels $root] leaf_depth levels
+  set leaves [lmap {net depth pins} $levels {expr {$depth == $leaf_depth && [llength $pins] ? $net : [continue]}}]
+  foreach {net depth pins} $levels {
+    if {$depth == $leaf_depth} continue
+    foreach pin $pins {
+      lassign [centre [[$pin getInst] getBBox]] x y
+      set best ""
+      set best_distance ""
+      foreach leaf $leaves {
+        lassign [centre [[[$leaf getFirstOutput] getInst] getBBox]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $pin disconnect
+      $pin connect $best
+      puts [format "register %s moved from %s, level %d, to the leaf %s, level %d, %.0f um away" [[$pin getInst] getName] \
+        [$net getName] $depth [$best getName] $leaf_depth [microns $best_distance]]
+      incr lowered
+    }
+  }
+}
+puts "$lowered registers moved down to a leaf"
+
 # Give the far sinks of a leaf net a clone of its buffer at their centre
 # The tree builder's clusters can leave a register that stands apart from the rest, such as a synchronizer beside
 # its source, on a leaf whose buffer is far away, and its clock pin then sees a slow edge.
@@ -942,6 +999,26 @@ foreach pin [clock_sinks] {
   }
 }
 set line [format "clock pins worst slew %.3f ns at %s" $worst $worst_pin]
+puts $line
+puts $report $line
+
+# Count the registers left above the leaf level of their tree
+set registers 0
+set above 0
+foreach root $tree_nets {
+  lassign [tree_levels $root] leaf_depth levels
+  foreach {net depth pins} $levels {
+    incr registers [llength $pins]
+    if {$depth < $leaf_depth} {
+      incr above [llength $pins]
+      foreach pin $pins {
+        puts [format "register %s on %s at level %d of %d" [[$pin getInst] getName] [$net getName] $depth $leaf_depth]
+      }
+    }
+  }
+}
+set line [format "tree levels  %d registers in %d trees, %d above the leaf level of their tree" $registers \
+  [llength $tree_nets] $above]
 puts $line
 puts $report $line
 set core_mean [lindex [clock_arrival $core_pins] 1]

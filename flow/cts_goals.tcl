@@ -27,6 +27,11 @@ proc check_clock_goals {report} {
           lappend misses "$sram $path slack $slack ns at ss"
         }
       }
+    } elseif {[regexp {^tree levels +\d+ registers in \d+ trees, (\d+) above the leaf level} $line -> above]} {
+      lappend seen levels
+      if {$above > 0} {
+        lappend misses "$above registers above the leaf level of their clock tree"
+      }
     } elseif {[regexp {^crossing .* offset (-?[0-9.]+) ns} $line -> offset]} {
       lappend seen offset
       if {abs($offset) > $::env(CTS_OFFSET_GOAL)} {
@@ -35,7 +40,7 @@ proc check_clock_goals {report} {
     }
   }
   close $file
-  foreach item {insertion slew offset sram} {
+  foreach item {insertion slew levels offset sram} {
     if {$item ni $seen} {
       lappend misses "no $item line in $report"
     }
