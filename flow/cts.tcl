@@ -943,6 +943,7 @@ report_checks -path_delay max -to [get_pins [lmap entry [dict values $sram_gates
   -format full_clock_expanded -fields {slew cap} -digits 3
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # Report insertion and skew of each clock at the slow corner, SRAM clock pins included, without derates as the own
 # clock report reads them
