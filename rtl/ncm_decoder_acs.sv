@@ -9,18 +9,35 @@ module ncm_decoder_acs (
   output logic        decision
 );
 
+  logic [11:0] branch_zero;
+  logic [11:0] branch_one;
   logic [11:0] candidate_zero;
   logic [11:0] candidate_one;
+  logic [11:0] sum1;
+  logic [11:0] carry1;
+  logic [11:0] sum2;
+  logic [11:0] carry2;
   logic [11:0] difference;
 
-  // Add branch costs
-  assign candidate_zero = metric_zero + {4'd0, cost_zero};
-  assign candidate_one  = metric_one + {4'd0, cost_one};
+  assign branch_zero = {4'd0, cost_zero};
+  assign branch_one  = {4'd0, cost_one};
 
-  // Compare modulo 2^12
-  // The metric spread stays under five branch costs (1,270), so the sign of the
-  // wrapped difference orders the candidates. A tie keeps the zero branch.
-  assign difference = candidate_one - candidate_zero;
+  // Add branch costs
+  assign candidate_zero = metric_zero + branch_zero;
+  assign candidate_one  = metric_one + branch_one;
+
+  // Compare beside the sums, modulo 2^12
+  // The four terms m1 + c1 - m0 - c0 are reduced in two carry-save rows, and the spare carry-in of each row adds
+  // the one of a negation, so a single carry chain sets the sign. The metric spread stays under five branch costs
+  // (1,270), so that sign orders the candidates, and a tie keeps the zero branch.
+  assign sum1   = metric_one ^ ~metric_zero ^ branch_one;
+  assign carry1 = {(metric_one[10:0] & ~metric_zero[10:0]) | (metric_one[10:0] & branch_one[10:0]) |
+                   (~metric_zero[10:0] & branch_one[10:0]), 1'b1};
+  assign sum2   = sum1 ^ carry1 ^ ~branch_zero;
+  assign carry2 = {(sum1[10:0] & carry1[10:0]) | (sum1[10:0] & ~branch_zero[10:0]) |
+                   (carry1[10:0] & ~branch_zero[10:0]), 1'b1};
+
+  assign difference = sum2 + carry2;
   assign decision   = difference[11] & ~force_zero;
 
   // Select survivor
