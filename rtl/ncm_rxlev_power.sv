@@ -92,25 +92,6 @@ module ncm_rxlev_power (
     end
   end
 
-  // Add in 8-bit blocks, each upper block ready for both carries, to avoid a long ripple carry
-  function automatic logic [31:0] add_blocks(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] sum;
-    logic [8:0]  block;
-    logic [8:0]  zero;
-    logic [8:0]  one;
-    logic        carry;
-    block    = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    sum[7:0] = block[7:0];
-    carry    = block[8];
-    for (int k = 1; k < 4; k++) begin
-      zero          = {1'b0, a[8*k +: 8]} + {1'b0, b[8*k +: 8]};
-      one           = {1'b0, a[8*k +: 8]} + {1'b0, b[8*k +: 8]} + 9'd1;
-      sum[8*k +: 8] = carry ? one[7:0] : zero[7:0];
-      carry         = carry ? one[8] : zero[8];
-    end
-    return sum;
-  endfunction
-
   // Reduce three operands to two with one full-adder level
   function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     logic [31:0] sum;
@@ -160,7 +141,7 @@ module ncm_rxlev_power (
 
   always_ff @(posedge power_clk) begin
     if (energy_valid) begin
-      power <= add_blocks(power_terms[31:0], power_terms[63:32]);
+      power <= power_terms[31:0] + power_terms[63:32];
     end
   end
 
