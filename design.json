@@ -10,6 +10,7 @@
     "rtl/ncm_ahb.sv",
     "rtl/ncm_rxlev_fifo.sv",
     "rtl/ncm_rxlev_power.sv",
+    "rtl/ncm_rxlev_dwell_enable.sv",
     "rtl/ncm_rxlev.sv",
     "rtl/ncm_capture.sv",
     "rtl/ncm_sync_cordic.sv",
