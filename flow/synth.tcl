@@ -10,7 +10,7 @@ foreach macro $::env(MACROS) {
 }
 
 # Elaborate the RTL
-read_slang --top ncm -G SCH_TAPS=$::env(SCH_TAPS) {*}$::env(RTL_FILES)
+read_slang --keep-hierarchy --top ncm -G SCH_TAPS=$::env(SCH_TAPS) {*}$::env(RTL_FILES)
 hierarchy -check -top ncm
 
 # Keep the dwell gate's enable apart from RXLEV's next-state logic until the logic is mapped, so that it shares no

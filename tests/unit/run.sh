@@ -110,7 +110,7 @@ fi
 # RXLEV at several rf_clk phases
 phases="0 2900 5800 8700 11600"
 if build rxlev $models/sky130_fd_sc_hd__sdlclkp_1.sv rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv \
-    rtl/ncm_reset_sync.sv rtl/ncm_rxlev_fifo.sv rtl/ncm_rxlev_power.sv rtl/ncm_rxlev.sv tests/unit/tb_rxlev.sv; then
+    rtl/ncm_reset_sync.sv rtl/ncm_rxlev_fifo.sv rtl/ncm_rxlev_power.sv rtl/ncm_rxlev_dwell_enable.sv rtl/ncm_rxlev.sv tests/unit/tb_rxlev.sv; then
   for phase in $phases; do
     echo "running rxlev, rf_clk phase $phase ps"
     simulate rxlev "$out/rxlev_phase_$phase.log" "+phase_ps=$phase"
