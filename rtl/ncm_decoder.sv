@@ -54,6 +54,7 @@ module ncm_decoder (
 
   state_t state;
   logic   start;
+  logic   trace_begin;
   logic   gclk;
   logic   l1_busy;
 
@@ -219,6 +220,7 @@ module ncm_decoder (
   logic         check_bit;
   logic [24:0]  sch_bits;
   logic         result_sent;
+  logic         result_closing;
   logic         result_dropped;
   logic         report_sent;
 
@@ -232,7 +234,6 @@ module ncm_decoder (
   // Step the sequencer and datapath
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
       sch_mode       <= 1'b0;
       soft_base      <= 10'd0;
       ba_index       <= 5'd0;
@@ -283,7 +284,6 @@ module ncm_decoder (
 
       // Take the command
       if (start) begin
-        state       <= FORWARD;
         sch_mode    <= dec_sch;
         soft_base   <= dec_soft_base;
         ba_index    <= dec_ba_index;
@@ -341,8 +341,7 @@ module ncm_decoder (
       end
 
       // Start the traceback after the last survivor write
-      if ((state == FORWARD) && survivor_write && (survivor_addr == step_last)) begin
-        state        <= TRACE;
+      if (trace_begin) begin
         trace_active <= 1'b1;
       end
 
@@ -364,7 +363,6 @@ module ncm_decoder (
           info <= {trace_state[0], info[223:1]};
         end
         if (trace_step == 8'd0) begin
-          state       <= CHECK;
           check_count <= 8'd0;
           fire        <= 40'd0;
           parity      <= 10'd0;
@@ -377,14 +375,10 @@ module ncm_decoder (
         fire        <= {fire[38:0], check_bit} ^ (fire[39] ? FIRE_TAPS : 40'd0);
         parity      <= {parity[8:0], check_bit} ^ (parity[9] ? PARITY_TAPS : 10'd0);
         check_count <= check_count + 8'd1;
-        if (check_count == info_last) begin
-          state <= REPORT;
-        end
       end
 
       // Report the result, where inverted parity leaves an all-ones remainder
       if (state == REPORT) begin
-        state    <= WAIT;
         dec_done <= 1'b1;
         dec_ok   <= sch_mode ? (&parity) : (&fire);
         if (sch_mode) begin
@@ -393,11 +387,53 @@ module ncm_decoder (
                        sch_bits[22:18], sch_bits[17], sch_bits[16], sch_bits[24]};
         end
       end
+    end
+  end
 
-      // Wait for the message to leave or be dropped
-      if ((state == WAIT) && (result_sent || result_dropped)) begin
-        state <= IDLE;
-      end
+  // Step the state for both values of l1_ready
+  // l1_ready arrives late in the cycle and only ends WAIT, so it selects between the two in the last multiplexer.
+  state_t state_waiting;
+  state_t state_taken;
+
+  assign trace_begin = (state == FORWARD) && survivor_write && (survivor_addr == step_last);
+
+  function automatic state_t advance(input logic sent);
+    state_t next;
+
+    next = state;
+    if (start) begin
+      next = FORWARD;
+    end
+    if (trace_begin) begin
+      next = TRACE;
+    end
+    if (trace_fetch_2 && (trace_step == 8'd0)) begin
+      next = CHECK;
+    end
+    if ((state == CHECK) && (check_count == info_last)) begin
+      next = REPORT;
+    end
+    if (state == REPORT) begin
+      next = WAIT;
+    end
+
+    // Wait for the message to leave or be dropped
+    if ((state == WAIT) && (sent || result_dropped)) begin
+      next = IDLE;
+    end
+    return next;
+  endfunction
+
+  always_comb begin
+    state_waiting = advance(1'b0);
+    state_taken   = advance(result_closing);
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= l1_ready ? state_taken : state_waiting;
     end
   end
 
@@ -439,6 +475,7 @@ module ncm_decoder (
     .result_index   (result_index),
     .result_data    (result_data),
     .result_sent    (result_sent),
+    .result_closing (result_closing),
     .result_dropped (result_dropped),
     .rep_valid      (rep_valid),
     .rep_data       (rep_data),

@@ -10,6 +10,7 @@ module ncm_decoder_l1 (
   output logic [2:0]  result_index,
   input  logic [31:0] result_data,
   output logic        result_sent,
+  output logic        result_closing,
   output logic        result_dropped,
 
   // Scheduler reports
@@ -37,14 +38,10 @@ module ncm_decoder_l1 (
 
   owner_t     owner;
   logic [2:0] index;
-  logic       accept;
-  logic       room;
   logic       holding_last;
   logic       take_result;
 
   assign busy         = owner != OWNER_NONE;
-  assign accept       = l1_valid & l1_ready;
-  assign room         = ~l1_valid | l1_ready;
   assign holding_last = l1_valid & l1_last;
 
   // Pick the next message
@@ -53,18 +50,100 @@ module ncm_decoder_l1 (
   assign take_result    = (owner == OWNER_NONE) & result_valid & ~result_cancel;
   assign result_dropped = (owner == OWNER_NONE) & result_valid & result_cancel;
 
-  assign result_index = take_result ? 3'd0 : index;
-  assign result_sent  = (owner == OWNER_RESULT) & accept & l1_last;
-  assign report_sent  = (owner == OWNER_REPORT) & accept & l1_last;
+  assign result_index   = take_result ? 3'd0 : index;
+  assign result_closing = (owner == OWNER_RESULT) & holding_last;
+  assign result_sent    = result_closing & l1_ready;
+  assign report_sent    = (owner == OWNER_REPORT) & holding_last & l1_ready;
+
+  // Prepare the next output register for both values of l1_ready
+  // l1_ready arrives late in the cycle, so it selects between the two in the last multiplexer.
+  typedef struct packed {
+    owner_t      owner;
+    logic [2:0]  index;
+    logic        valid;
+    logic [31:0] data;
+    logic        last;
+    logic        rep_ready;
+  } step_t;
+
+  function automatic step_t advance(input logic ready);
+    step_t next;
+    logic  room;
+
+    room           = ~l1_valid | ready;
+    next.owner     = owner;
+    next.index     = index;
+    next.valid     = l1_valid;
+    next.data      = l1_data;
+    next.last      = l1_last;
+    next.rep_ready = 1'b0;
+
+    case (owner)
+      OWNER_NONE: begin
+        next.rep_ready = ~result_valid;
+        if (take_result) begin
+          next.owner = OWNER_RESULT;
+          next.index = 3'd1;
+          next.valid = 1'b1;
+          next.data  = result_data;
+          next.last  = 1'b0;
+        end else if (rep_valid & ~result_valid) begin
+          next.owner = OWNER_REPORT;
+          next.valid = 1'b1;
+          next.data  = rep_data;
+          next.last  = rep_last;
+        end
+      end
+
+      OWNER_RESULT: begin
+        if (holding_last) begin
+          if (ready) begin
+            next.owner = OWNER_NONE;
+            next.valid = 1'b0;
+          end
+        end else if (room) begin
+          next.index = index + 3'd1;
+          next.valid = 1'b1;
+          next.data  = result_data;
+          next.last  = (index == result_words);
+        end
+      end
+
+      OWNER_REPORT: begin
+        next.rep_ready = room & ~holding_last;
+        if (holding_last) begin
+          if (ready) begin
+            next.owner = OWNER_NONE;
+            next.valid = 1'b0;
+          end
+        end else if (room) begin
+          next.valid = rep_valid;
+          if (rep_valid) begin
+            next.data = rep_data;
+            next.last = rep_last;
+          end
+        end
+      end
+
+      default: begin
+        next.owner = OWNER_NONE;
+        next.valid = 1'b0;
+      end
+    endcase
+    return next;
+  endfunction
+
+  step_t waiting;
+  step_t taken;
+  step_t chosen;
 
   always_comb begin
-    rep_ready = 1'b0;
-    if (owner == OWNER_NONE) begin
-      rep_ready = ~result_valid;
-    end else if (owner == OWNER_REPORT) begin
-      rep_ready = room & ~holding_last;
-    end
+    waiting = advance(1'b0);
+    taken   = advance(1'b1);
   end
+
+  assign chosen    = l1_ready ? taken : waiting;
+  assign rep_ready = chosen.rep_ready;
 
   // Load the output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,56 +154,11 @@ module ncm_decoder_l1 (
       l1_data  <= 32'd0;
       l1_last  <= 1'b0;
     end else begin
-      case (owner)
-        OWNER_NONE: begin
-          if (take_result) begin
-            owner    <= OWNER_RESULT;
-            index    <= 3'd1;
-            l1_valid <= 1'b1;
-            l1_data  <= result_data;
-            l1_last  <= 1'b0;
-          end else if (rep_valid & rep_ready) begin
-            owner    <= OWNER_REPORT;
-            l1_valid <= 1'b1;
-            l1_data  <= rep_data;
-            l1_last  <= rep_last;
-          end
-        end
-
-        OWNER_RESULT: begin
-          if (holding_last) begin
-            if (l1_ready) begin
-              owner    <= OWNER_NONE;
-              l1_valid <= 1'b0;
-            end
-          end else if (room) begin
-            index    <= index + 3'd1;
-            l1_valid <= 1'b1;
-            l1_data  <= result_data;
-            l1_last  <= (index == result_words);
-          end
-        end
-
-        OWNER_REPORT: begin
-          if (holding_last) begin
-            if (l1_ready) begin
-              owner    <= OWNER_NONE;
-              l1_valid <= 1'b0;
-            end
-          end else if (room) begin
-            l1_valid <= rep_valid;
-            if (rep_valid) begin
-              l1_data <= rep_data;
-              l1_last <= rep_last;
-            end
-          end
-        end
-
-        default: begin
-          owner    <= OWNER_NONE;
-          l1_valid <= 1'b0;
-        end
-      endcase
+      owner    <= chosen.owner;
+      index    <= chosen.index;
+      l1_valid <= chosen.valid;
+      l1_data  <= chosen.data;
+      l1_last  <= chosen.last;
     end
   end
 
