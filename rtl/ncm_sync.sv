@@ -94,26 +94,65 @@ module ncm_sync #(
   // Window sequencing
 
   logic [6:0]            loaded;
+  logic [6:0]            loaded_next;
   logic                  window_full;
   logic                  filling;
+  logic                  lag_shift;
   logic                  lag_mode;
   logic                  lags_done;
+  logic                  lags_done_next;
   logic [PHASE_BITS-1:0] phase;
+  logic [PHASE_BITS-1:0] phase_next;
   logic [PHASE_BITS-1:0] phase_ahead;
   logic [10:0]           lag;
+  logic [10:0]           lag_next;
   logic                  lag_stop;
+  logic                  lag_stop_next;
   logic                  last_phase;
   logic                  advance;
   logic                  pass_start;
   logic [10:0]           fcch_pos_next;
 
   // A pass loads exactly 64 samples, so bit 6 of the count marks a full window
+  // filling and lag_shift are registers that hold the two terms of a shift, (state == SCAN || state == REFILL) &&
+  // !window_full and lag_mode && last_phase && !lag_stop, so that the window gate's enable is two levels deep.
   assign window_full = loaded[6];
-  assign filling     = (state == SCAN || state == REFILL) && !window_full;
   assign lag_mode    = state == SCAN && window_full && !lags_done;
   assign last_phase  = phase == PHASE_BITS'(GROUPS - 1);
   assign advance     = lag_mode && (!last_phase || fifo_ready || lag_stop);
-  assign shift       = fifo_ready && (filling || (lag_mode && last_phase && !lag_stop));
+  assign shift       = fifo_ready && (filling || lag_shift);
+
+  // Step the pass counters, where every search ends on phase 0
+  always_comb begin
+    loaded_next    = loaded;
+    phase_next     = phase;
+    lag_next       = lag;
+    lag_stop_next  = lag_stop;
+    lags_done_next = lags_done;
+    if (shift && filling) begin
+      loaded_next = loaded + 7'd1;
+    end
+    if (advance) begin
+      phase_next = phase + PHASE_BITS'(1);
+    end
+    if (advance && last_phase) begin
+      lag_next      = lag + 11'd1;
+      lag_stop_next = lag == 11'(LAST_LAG - 1);
+      if (lag_stop) begin
+        lags_done_next = 1'b1;
+      end
+    end
+
+    // Start a search or a pass over the FCCH window
+    if (state == IDLE && sync_start) begin
+      loaded_next    = 7'd0;
+      lag_next       = 11'd0;
+      lag_stop_next  = 1'b0;
+      lags_done_next = 1'b0;
+    end else if (pass_start) begin
+      loaded_next = 7'd0;
+    end
+  end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,33 +187,20 @@ module ncm_sync #(
       end
       fifo_count <= fifo_count + 3'(rd_valid) - 3'(shift);
 
-      // Count loads, phases and lags, where every search ends on phase 0
-      if (shift && filling) begin
-        loaded <= loaded + 7'd1;
-      end
-      if (advance) begin
-        phase <= phase + PHASE_BITS'(1);
-      end
-      if (advance && last_phase) begin
-        lag      <= lag + 11'd1;
-        lag_stop <= lag == 11'(LAST_LAG - 1);
-        if (lag_stop) begin
-          lags_done <= 1'b1;
-        end
-      end
+      // Count loads, phases and lags
+      loaded    <= loaded_next;
+      phase     <= phase_next;
+      lag       <= lag_next;
+      lag_stop  <= lag_stop_next;
+      lags_done <= lags_done_next;
 
       // Start a pass over the capture or over the FCCH window
       if (state == IDLE && sync_start) begin
         rd_addr   <= 11'd0;
         read_left <= 12'd2048;
-        loaded    <= 7'd0;
-        lag       <= 11'd0;
-        lag_stop  <= 1'b0;
-        lags_done <= 1'b0;
       end else if (pass_start) begin
         rd_addr   <= fcch_pos_next;
         read_left <= 12'd64;
-        loaded    <= 7'd0;
       end
     end
   end
@@ -643,6 +669,26 @@ module ncm_sync #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Window gate flags
+  // Each flag is its shift term taken from the next values of the state and the pass counters, including their loads
+  // at a search start and a pass start, so the gate still passes exactly the edges of a shift.
+  logic scan_next;
+  logic pass_next;
+
+  assign scan_next = (state == IDLE && sync_start) || (state == SCAN && !scan_done);
+  assign pass_next = scan_next || pass_start || (state == REFILL && !refill_done);
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling   <= 1'b0;
+      lag_shift <= 1'b0;
+    end else begin
+      filling   <= pass_next && !loaded_next[6];
+      lag_shift <= scan_next && loaded_next[6] && !lags_done_next && phase_next == PHASE_BITS'(GROUPS - 1)
+                   && !lag_stop_next;
     end
   end
 
