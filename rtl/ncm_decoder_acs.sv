@@ -37,7 +37,16 @@ module ncm_decoder_acs (
   assign carry2 = {(sum1[10:0] & carry1[10:0]) | (sum1[10:0] & ~branch_zero[10:0]) |
                    (carry1[10:0] & ~branch_zero[10:0]), 1'b1};
 
-  assign difference = sum2 + carry2;
+  // Add the upper half for both carries and let the lower half pick one
+  // The flow maps a plain 12-bit adder here as a slower chain than this carry-select form.
+  logic [6:0] low;
+  logic [5:0] high;
+  logic [5:0] high_carry;
+
+  assign low        = {1'b0, sum2[5:0]} + {1'b0, carry2[5:0]};
+  assign high       = sum2[11:6] + carry2[11:6];
+  assign high_carry = sum2[11:6] + carry2[11:6] + 6'd1;
+  assign difference = {low[6] ? high_carry : high, low[5:0]};
   assign decision   = difference[11] & ~force_zero;
 
   // Select survivor
