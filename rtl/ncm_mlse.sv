@@ -467,16 +467,6 @@ module ncm_mlse (
   end
 
   // Count from registered enables, one cycle late
-  // The upper half is incremented in parallel and picked by the carry of the lower half, because synthesis
-  // otherwise maps a 32-bit increment as one long AND chain.
-  function automatic logic [31:0] increment(input logic [31:0] value);
-    logic [16:0] low;
-    logic [15:0] high;
-    low = {1'b0, value[15:0]} + 17'd1;
-    high = value[31:16] + 16'd1;
-    return {low[16] ? high : value[31:16], low[15:0]};
-  endfunction
-
   always_ff @(posedge gclk) begin
     if (!srst_n) begin
       count_cycle <= 1'b0;
@@ -487,10 +477,10 @@ module ncm_mlse (
       count_cycle <= trellis_open || first_symbol;
       count_symbol <= branch_valid;
       if (count_cycle) begin
-        perf_eq_cycles <= increment(perf_eq_cycles);
+        perf_eq_cycles <= perf_eq_cycles + 32'd1;
       end
       if (count_symbol) begin
-        perf_eq_symbols <= increment(perf_eq_symbols);
+        perf_eq_symbols <= perf_eq_symbols + 32'd1;
       end
     end
   end

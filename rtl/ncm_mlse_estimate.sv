@@ -219,24 +219,6 @@ module ncm_mlse_estimate (
   logic signed [22:0] scaled_i;
   logic signed [22:0] scaled_q;
 
-  // Add the upper two thirds for both carries and pick them with the carries from below.
-  // Synthesis maps a plain wide adder as a long ripple chain to save area, which does not fit one cycle.
-  function automatic logic [22:0] split_add(input logic [22:0] left, input logic [22:0] right);
-    logic [8:0] low;
-    logic [8:0] middle;
-    logic [8:0] middle_carry;
-    logic [6:0] high;
-    logic [6:0] high_carry;
-    logic       carry_high;
-    low = {1'b0, left[7:0]} + {1'b0, right[7:0]};
-    middle = {1'b0, left[15:8]} + {1'b0, right[15:8]};
-    middle_carry = {1'b0, left[15:8]} + {1'b0, right[15:8]} + 9'd1;
-    high = left[22:16] + right[22:16];
-    high_carry = left[22:16] + right[22:16] + 7'd1;
-    carry_high = low[8] ? middle_carry[8] : middle[8];
-    return {carry_high ? high_carry : high, low[8] ? middle_carry[7:0] : middle[7:0], low[7:0]};
-  endfunction
-
   function automatic logic [22:0] scale_sch(input logic signed [21:0] value);
     logic signed [22:0] wide;
     logic signed [22:0] eighth;
@@ -251,7 +233,7 @@ module ncm_mlse_estimate (
     partial = wide ^ eighth ^ sixty_fourth;
     carry = {(wide[21:0] & eighth[21:0]) | (wide[21:0] & sixty_fourth[21:0]) | (eighth[21:0] & sixty_fourth[21:0]),
              1'b0};
-    return split_add(partial, carry);
+    return partial + carry;
   endfunction
 
   always_ff @(posedge clk) begin
