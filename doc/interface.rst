@@ -6,8 +6,10 @@ transceiver sends samples on the east edge with a clock of its own, and the
 block drives the RF sequencer's gain and tune words back on the same edge. On
 the west edge, software reaches the registers over AHB-Lite, and the layer-1
 controller receives results on a valid/ready stream, grants frame gaps and
-takes the interrupt. The internal pipelines, the reset lengths and the
-floorplan are described in the specification.
+takes the interrupt. This description is that of release 3.0, the 90 MHz
+grade, and the section Operation at 75 MHz says where a part that runs in a
+75 MHz modem differs. The internal pipelines and the floorplan are described
+in the specification.
 
 Ports
 -----
@@ -29,12 +31,12 @@ Clocks and resets
    * - ``core_clk``
      - in
      - 1
-     - 75 MHz core clock from the modem PLL
+     - 90 MHz core clock (11.111 ns) from the modem PLL
    * - ``hclk``
      - in
      - 1
-     - 37.5 MHz bus clock from the same PLL, rising edges aligned with every
-       second core_clk edge
+     - 45 MHz bus clock (22.222 ns) from the same PLL, rising edges aligned
+       with every second core_clk edge
    * - ``core_rst_n``
      - in
      - 1
@@ -248,12 +250,52 @@ sky130_fd_sc_hd__clkbuf_8, and each output drives 20 fF.
    * - ``seq_*``
      - core_clk
      -
+     - -1.0, 4.417
+   * - AHB-Lite, ``hresetn``
+     - hclk
+     - 1.0, 11.083
+     - 0.0, 10.0
+   * - ``l1_*``, and the test ports in functional mode
+     - core_clk
+     - 1.0, 5.583
+     - 0.0, 5.0
+   * - ``core_rst_n``
+     - asynchronous
+     - bounded to 11.111
+     -
+   * - Test ports, shift mode
+     - test_clk
+     - 1.0, 20.0
+     - 0.0, 20.0
+
+The ``seq_*`` outputs therefore change between 1.0 ns and 6.694 ns after a
+core_clk edge, which gives the sequencer 4.417 ns of setup and 1.0 ns of
+hold.
+
+Operation at 75 MHz
+~~~~~~~~~~~~~~~~~~~
+
+A part of this grade can also run in a 75 MHz modem, with core_clk at
+13.333 ns and hclk at 26.666 ns. It then meets the budgets of release 2.0,
+which give the block more time than the budgets above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Ports at 75 MHz
+     - Clock
+     - Input delay min, max (ns)
+     - Output delay min, max (ns)
+   * - ``seq_*``
+     - core_clk
+     -
      - -1.0, 5.3
    * - AHB-Lite, ``hresetn``
      - hclk
      - 1.0, 13.3
      - 0.0, 12.0
-   * - ``l1_*``
+   * - ``l1_*``, and the test ports in functional mode
      - core_clk
      - 1.0, 6.7
      - 0.0, 6.0
@@ -261,13 +303,15 @@ sky130_fd_sc_hd__clkbuf_8, and each output drives 20 fF.
      - asynchronous
      - bounded to 13.333
      -
-   * - Test ports, shift mode
-     - test_clk
-     - 1.0, 20.0
-     - 0.0, 20.0
 
-The ``seq_*`` outputs therefore change between 1.0 ns and 8.0 ns after a
-core_clk edge, which gives the sequencer 5.3 ns of setup and 1.0 ns of hold.
+The RF sample budget and the shift-mode budgets are the same at both
+periods. The ``seq_*`` outputs change between 1.0 ns and 8.0 ns after a
+core_clk edge, which gives the sequencer 5.3 ns of setup. The gain word
+leaves at most 11 core cycles after the window's last sample at the pins,
+where it takes up to 12 at 90 MHz (section RF and sequencer timing). The
+minimum reset lengths in ns and hclk cycles are the same, so 160 ns is 12
+core_clk cycles and 4 hclk cycles are 106.7 ns. Every other cycle count
+that this description gives holds at both periods.
 
 Registers
 ---------
@@ -280,7 +324,7 @@ The slave follows the AMBA 3 AHB-Lite Protocol Specification (ARM IHI
 Response Signaling, and ``hresetn`` is asserted asynchronously and released
 after a rising edge of hclk, as the chapter Clock and Reset requires. The
 minimum reset length that chapter asks each slave to state is 4 hclk cycles
-(see the specification, Resets).
+(section Resets during transfers).
 
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
 high, and IDLE and BUSY transfers get a zero-wait OKAY. Bursts are served as
@@ -603,10 +647,10 @@ RF and sequencer timing
 ``rf_i``, ``rf_q`` and ``rf_valid`` are sampled at the rising edge of
 ``rf_clk``. The transceiver sends one sample every 96 rf_clk cycles
 (270.833 kS/s), and the block also accepts one sample in every 4 rf_clk
-cycles. A sample is delivered to the core side at the third core_clk edge
-after the rf_clk edge that takes it, or at the fourth when the first
-synchronizer stage resolves late. Samples that no dwell or capture needs are
-dropped.
+cycles. A sample is delivered to the core side at the second core_clk edge
+after the rf_clk edge that takes it, or at the third when the first
+synchronizer stage resolves late, and the block takes it at the next edge.
+Samples that no dwell or capture needs are dropped.
 
 A dwell starts with a tune word. ``seq_strobe`` is high for one core_clk
 cycle, with ``seq_arfcn`` set to the carrier and ``seq_gain`` to the entry's
@@ -614,7 +658,8 @@ gain. The dwell counts the samples delivered at or after the edge at which
 this strobe rises. The first ``cfg_settle`` samples are discarded, and the
 next W form the window. The gain word, a further strobe with the same ARFCN
 and the new gain, rises at the sixth core_clk edge after the window's last
-sample was delivered. A level dwell sends one gain word after each of its
+sample was delivered. At 11.111 ns this is at most 12 core cycles after that
+sample reached the pins. A level dwell sends one gain word after each of its
 windows, and a capture sends one after its AGC window. Between strobes
 ``seq_gain`` and ``seq_arfcn`` hold their last values.
 
@@ -677,7 +722,10 @@ When requests meet
 Resets during transfers
 -----------------------
 
-The minimum reset lengths are given in the specification (Resets).
+You must hold ``core_rst_n`` low for at least 160 ns, which is 15 core_clk
+cycles at 11.111 ns, and ``hresetn`` low for at least 4 hclk cycles
+(88.9 ns at 22.222 ns). The specification (Resets) derives both from the
+chains that each reset must clear.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +742,7 @@ The minimum reset lengths are given in the specification (Resets).
        rf_clk edges after the release.
    * - ``rf_clk`` runs, stops or restarts while ``core_rst_n`` is low, or
        restarts after it rises
-     - In release 1.2 the sample FIFO is empty at the release. Samples at
+     - The sample FIFO is empty at the release. Samples at
        the first two rf_clk edges after the later of the release and the
        restart are dropped (one more or fewer where the release meets a
        synchronizer's setup window). The first sample delivered to the core
