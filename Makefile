@@ -196,6 +196,37 @@ include flow/handoff.mk
 fifo-reset:
 	python3 tests/fifo_reset/run.py rtl build/fifo_reset
 
+# Sequential equivalence of each unit that the 90 MHz grade changed against its reference (release 2.0, or release
+# 2.0 with the FIFO read register cut for RXLEV); an undecided proof fails
+EQUIV_UNITS = rxlev sched decoder_acs decoder sync mlse
+
+.PHONY: equiv equiv-damage
+# Three proofs run side by side, each on one thread
+equiv:
+	@mkdir -p build/equiv
+	@printf '%s\n' $(EQUIV_UNITS) | xargs -P 3 -I UNIT sh -c 'tests/equiv/UNIT/run.sh --out build/equiv/UNIT > build/equiv/UNIT.log 2>&1'; \
+	status=0; for unit in $(EQUIV_UNITS); do \
+	  grep -E '^\[equiv [a-z_]*\] (PROVED|NOT PROVED|FAIL)' build/equiv/$$unit.log || { echo "[equiv] $$unit gave no verdict"; tail -5 build/equiv/$$unit.log; status=1; }; \
+	  grep -q '^\[equiv [a-z_]*\] PROVED' build/equiv/$$unit.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "[equiv] PASS"; else echo "[equiv] FAIL"; fi; exit $$status
+
+# Each proof on a copy of its unit with one functional change, which must fail
+equiv-damage:
+	@mkdir -p build/equiv_damage; status=0; for unit in $(EQUIV_UNITS); do \
+	  if tests/equiv/$$unit/run.sh --out build/equiv_damage/$$unit --damage > build/equiv_damage_$$unit.log 2>&1; then \
+	    echo "[equiv-damage] $$unit proved on its damaged copy"; status=1; \
+	  elif grep -q "^\[equiv $$unit\] FAIL" build/equiv_damage_$$unit.log; then \
+	    echo "[equiv-damage] $$unit fails on its damaged copy with a counterexample, as it must"; \
+	  else echo "[equiv-damage] $$unit ended without a counterexample on its damaged copy"; tail -3 build/equiv_damage_$$unit.log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "[equiv-damage] PASS"; else echo "[equiv-damage] FAIL"; fi; exit $$status
+
+# The locked testbench at 75 MHz, every run at core_clk 13.333 ns (the specification, section Operation at 75 MHz)
+.PHONY: bench-75mhz
+bench-75mhz:
+	tests/bench_75mhz/run.sh --out build/bench_75mhz
+
 # Clock gate tests: each gated unit against a copy with its gates held open, and no edge where the clock must stop
 .PHONY: gate-tests gate-tests-break
 gate-tests:

@@ -27,7 +27,9 @@ step unit bash tests/unit/run.sh
 step fifo-reset make fifo-reset
 step gates make gate-tests
 step signoff make signoff-ci
+step bench-75mhz make bench-75mhz
 step mutant-proof make mutant-proof
+step equiv make equiv
 step flow make place
 step early make signoff-early
 step floorplan make check-floorplan
