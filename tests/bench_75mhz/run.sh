@@ -34,7 +34,7 @@ done
 
 # Build the locked bench with the kit's SRAM models and the clock gate model of the unit tests
 echo "[bench_75mhz] building the testbench in $out"
-if ! verilator --binary --timing -j 4 --output-split-cfuncs 1000 --output-groups 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --binary --timing -j 4 --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ncm_tb \
     --Mdir "$out/obj" -o bench \
     $sram_dir/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram_dir/sky130_sram_1kbyte_1rw1r_32x256_8.v \
