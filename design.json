@@ -20,6 +20,7 @@
     "rtl/ncm_mlse_acs.sv",
     "rtl/ncm_mlse_reliability.sv",
     "rtl/ncm_mlse.sv",
+    "rtl/ncm_late_select.sv",
     "rtl/ncm_decoder_acs.sv",
     "rtl/ncm_decoder_l1.sv",
     "rtl/ncm_decoder.sv",

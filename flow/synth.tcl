@@ -14,8 +14,9 @@ read_slang --keep-hierarchy --top ncm -G SCH_TAPS=$::env(SCH_TAPS) {*}$::env(RTL
 hierarchy -check -top ncm
 
 # Keep the dwell gate's enable apart from RXLEV's next-state logic until the logic is mapped, so that it shares no
-# gates with the slower decode (the specification, section Clock gate enables)
-setattr -mod -set keep_hierarchy 1 ncm_rxlev_dwell_enable*
+# gates with the slower decode (the specification, section Clock gate enables), and keep l1_ready's selects at the
+# last level of their logic
+setattr -mod -set keep_hierarchy 1 ncm_rxlev_dwell_enable* ncm_late_select*
 
 # Map generic logic
 # Use Kogge-Stone carry logic in every adder. The ripple and Brent-Kung forms left the channel estimate's sum

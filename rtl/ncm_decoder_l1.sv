@@ -142,7 +142,16 @@ module ncm_decoder_l1 (
     taken   = advance(1'b1);
   end
 
-  assign chosen    = l1_ready ? taken : waiting;
+  // Keep l1_ready at the last multiplexer, since synthesis keeps this module apart until mapping is done
+  ncm_late_select #(
+    .WIDTH ($bits(step_t))
+  ) u_ready_select (
+    .select    (l1_ready),
+    .when_low  (waiting),
+    .when_high (taken),
+    .out       (chosen)
+  );
+
   assign rep_ready = chosen.rep_ready;
 
   // Load the output register

@@ -720,6 +720,18 @@ module ncm_sched (
     end
   end
 
+  // Keep rep_ready at the last multiplexer, since synthesis keeps this module apart until mapping is done
+  logic [$bits(state_t)-1:0] state_next;
+
+  ncm_late_select #(
+    .WIDTH ($bits(state_t))
+  ) u_state_select (
+    .select    (rep_ready),
+    .when_low  (state_if_waiting),
+    .when_high (state_if_ready),
+    .out       (state_next)
+  );
+
   // Sequence and command strobes on the free-running clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -734,7 +746,7 @@ module ncm_sched (
       eq_start       <= 1'b0;
       dec_start      <= 1'b0;
     end else begin
-      state      <= rep_ready ? state_if_ready : state_if_waiting;
+      state      <= state_t'(state_next);
       meas_start <= 1'b0;
       meas_abort <= 1'b0;
       sync_start <= 1'b0;

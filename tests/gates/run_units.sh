@@ -106,7 +106,7 @@ build_unit() {
 build_decoder() {
   local rtl=$2
   build_unit decoder "$1" "$rtl" $models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-    "$rtl/ncm_sram_1024x8.sv" "$rtl/ncm_sram_256x32.sv" "$rtl/ncm_decoder_acs.sv" "$rtl/ncm_decoder_l1.sv" \
+    "$rtl/ncm_sram_1024x8.sv" "$rtl/ncm_sram_256x32.sv" "$rtl/ncm_decoder_acs.sv" "$rtl/ncm_late_select.sv" "$rtl/ncm_decoder_l1.sv" \
     "$rtl/ncm_decoder.sv"
 }
 

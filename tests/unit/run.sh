@@ -89,7 +89,7 @@ fi
 if build decoder $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv \
     $models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
     rtl/ncm_clock_gate.sv rtl/ncm_sram_1024x8.sv rtl/ncm_sram_256x32.sv rtl/ncm_decoder_acs.sv \
-    rtl/ncm_decoder_l1.sv rtl/ncm_decoder.sv tests/unit/tb_decoder.sv; then
+    rtl/ncm_late_select.sv rtl/ncm_decoder_l1.sv rtl/ncm_decoder.sv tests/unit/tb_decoder.sv; then
   echo "running decoder"
   simulate decoder "$out/decoder.log"
 else
@@ -99,7 +99,7 @@ fi
 # Scheduler job fields against responders of the other units
 # SCHED_RTL can name a copy of ncm_sched.sv to test instead, such as a mutant.
 if build sched $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-    rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_sram_256x32.sv rtl/ncm_sched_divide.sv rtl/ncm_sched_rank.sv \
+    rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_sram_256x32.sv rtl/ncm_sched_divide.sv rtl/ncm_sched_rank.sv rtl/ncm_late_select.sv \
     "${SCHED_RTL:-rtl/ncm_sched.sv}" tests/unit/tb_sched.sv; then
   echo "running sched"
   simulate sched "$out/sched.log"

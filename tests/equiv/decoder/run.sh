@@ -50,6 +50,8 @@ started=$SECONDS
 # The unit and its submodules, and the modules that the reference copy renames
 files=(ncm_decoder ncm_decoder_acs ncm_decoder_l1 ncm_clock_gate ncm_sram_1024x8 ncm_sram_256x32)
 renamed=$(IFS='|'; echo "${files[*]}")
+# Modules that only the grade has
+added=(ncm_late_select)
 
 # Take release 2.0's files and rename their modules
 echo "$tag reference: ${files[*]} at $reference, renamed with suffix _ref"
@@ -61,7 +63,7 @@ for file in "${files[@]}"; do
 done
 
 # Copy the unit under test, damaged on request
-for file in "${files[@]}"; do
+for file in "${files[@]}" "${added[@]}"; do
   cp "rtl/$file.sv" "$out/updated/" || not_proved "no rtl/$file.sv"
 done
 if [[ $damage == 1 ]]; then
@@ -74,7 +76,7 @@ if [[ $damage == 1 ]]; then
 fi
 
 reference_files=$(printf "$out/reference/%s.sv " "${files[@]}")
-updated_files=$(printf "$out/updated/%s.sv " "${files[@]}")
+updated_files=$(printf "$out/updated/%s.sv " "${files[@]}" "${added[@]}")
 cell_model=$root/tests/unit/models/sky130_fd_sc_hd__sdlclkp_1.sv
 
 # Build the miter and prove it by induction

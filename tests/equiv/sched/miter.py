@@ -75,7 +75,8 @@ def main():
     models = {"macro": args.macro, "gate": args.gate}
 
     new_files = [os.path.join(args.new, f"{stem}.sv") for stem in
-                 ("ncm_sched", "ncm_sched_divide", "ncm_sched_rank", "ncm_sync_bit", "ncm_clock_gate", "ncm_sram_256x32")]
+                 ("ncm_sched", "ncm_sched_divide", "ncm_sched_rank", "ncm_sync_bit", "ncm_clock_gate", "ncm_sram_256x32",
+                  "ncm_late_select")]
     ref_files = [os.path.join(args.ref, f"{stem}_ref.sv") for stem in
                  ("ncm_sched", "ncm_sched_divide", "ncm_sched_rank", "ncm_sync_bit", "ncm_clock_gate", "ncm_sram_256x32")]
     new = elaborate(args.out, "new", "ncm_sched", new_files, models)

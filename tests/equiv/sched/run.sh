@@ -45,6 +45,8 @@ done
 
 started=$SECONDS
 units=(ncm_sched ncm_sched_divide ncm_sched_rank ncm_sync_bit ncm_clock_gate ncm_sram_256x32)
+# Modules that only the grade has
+added=(ncm_late_select)
 macro=scripts/mutant_proof/history_free.v
 marker=scripts/mutant_proof/start_marker.v
 gate=tests/unit/models/sky130_fd_sc_hd__sdlclkp_1.sv
@@ -72,7 +74,7 @@ for unit in "${units[@]}"; do
 done
 
 # Copy the new unit, damaged on request
-for unit in "${units[@]}"; do
+for unit in "${units[@]}" "${added[@]}"; do
   [[ -f rtl/$unit.sv ]] || not_proved "rtl/$unit.sv is missing"
   cp "rtl/$unit.sv" "$out/new/"
 done
