@@ -128,6 +128,11 @@ HCLK_OFFSET         = 0.1
 HCLK_TUNE_CELLS     = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
                       sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 SETUP_REPAIR_PASSES = 20
+# The clock stage repairs setup to this margin, which routing and extraction take from its estimates
+CTS_SETUP_MARGIN    = 0.4
+# Trim stages stop this many ns under the latest register, since the setup repair after them sizes up registers and
+# makes their leaves later
+CTS_TRIM_MARGIN     = 0.1
 HOLD_MARGIN         = 0.15
 HOLD_BUFFER_PERCENT = 8
 

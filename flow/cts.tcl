@@ -817,9 +817,10 @@ proc trim {buffer pins goal ceiling} {
 # Delay each tap while every branch below it is early, then each early branch on its own
 # The latest branch sets the insertion delay and is left alone. The branches of a west tap all come about 1 ns early,
 # and a stage at the tap serves all of them, where each branch would need its own. No stage may put a register past
-# the insertion goal, or a west tap's late branches end up beside the latest one.
+# the insertion goal less a margin, or a west tap's late branches end up beside the latest one once the repairs
+# below have sized the registers that they clock.
 set goal [expr {$latest - $::env(CTS_SKEW_GOAL)}]
-set ceiling [expr {min($latest, $::env(CTS_LATEST_GOAL))}]
+set ceiling [expr {min($latest, $::env(CTS_LATEST_GOAL)) - $::env(CTS_TRIM_MARGIN)}]
 set tap_stages 0
 dict for {tap pins} [sinks_below core_clk_tap_*] {
   set before [lindex [clock_arrival $pins] 0]
@@ -894,7 +895,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Legalize the tree and the repairs
