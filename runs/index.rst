@@ -310,3 +310,23 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``30_grade_clock_stage.rst``
+     - clock stage of the grade's RTL (goal check missed on the latest register)
+     - 8
+     - 51,628 (synthesis)
+     - -0.867 (clock stage)
+     - -1.952
+     - +0.108 (ff)
+     - \-
+     - \-
+     - \-
+   * - ``31_clock_stage_margin.rst``
+     - clock stage with a 0.4 ns repair margin on run 30's placement
+     - 8
+     - 51,628 (synthesis)
+     - -0.846 (clock stage)
+     - -1.916
+     - +0.120 (ff)
+     - \-
+     - \-
+     - \-
