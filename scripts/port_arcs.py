@@ -27,7 +27,7 @@ import argparse
 import re
 import sys
 
-PERIOD = {"core_clk": 13.333, "hclk": 26.666, "rf_clk": 38.461}
+PERIOD = {"core_clk": 11.111, "hclk": 22.222, "rf_clk": 38.461}
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 # Every output drives 20 fF (interface description, Port timing); output arcs are read at that load
 LOAD = 0.020
@@ -35,14 +35,14 @@ LOAD = 0.020
 # name, ports, clock, reference, direction, delay min, delay max, hold judged
 BUDGETS = [
     ("AHB-Lite inputs and hresetn",
-     r"hresetn|hsel|haddr|htrans|hwrite|hsize|hburst|hprot|hmastlock|hready|hwdata", "hclk", "mean", "in", 1.0, 13.3, True),
-    ("AHB-Lite outputs", r"hreadyout|hresp|hrdata", "hclk", "mean", "out", 0.0, 12.0, True),
-    ("Layer-1 stream inputs", r"l1_ready|l1_gap", "core_clk", "mean", "in", 1.0, 6.7, True),
-    ("Layer-1 stream outputs and interrupt", r"l1_data|l1_valid|l1_last|l1_irq", "core_clk", "mean", "out", 0.0, 6.0,
+     r"hresetn|hsel|haddr|htrans|hwrite|hsize|hburst|hprot|hmastlock|hready|hwdata", "hclk", "mean", "in", 1.0, 11.083, True),
+    ("AHB-Lite outputs", r"hreadyout|hresp|hrdata", "hclk", "mean", "out", 0.0, 10.0, True),
+    ("Layer-1 stream inputs", r"l1_ready|l1_gap", "core_clk", "mean", "in", 1.0, 5.583, True),
+    ("Layer-1 stream outputs and interrupt", r"l1_data|l1_valid|l1_last|l1_irq", "core_clk", "mean", "out", 0.0, 5.0,
      True),
     ("RF samples", r"rf_i|rf_q|rf_valid", "rf_clk", "pin", "in", 2.0, 15.4, True),
-    ("RF sequencer", r"seq_gain|seq_arfcn|seq_strobe", "core_clk", "mean", "out", -1.0, 5.3, True),
-    ("Core reset", r"core_rst_n", "core_clk", "pin", "in", 1.0, 6.7, False),
+    ("RF sequencer", r"seq_gain|seq_arfcn|seq_strobe", "core_clk", "mean", "out", -1.0, 4.417, True),
+    ("Core reset", r"core_rst_n", "core_clk", "pin", "in", 1.0, 5.583, False),
 ]
 # The scan inputs keep the arcs of the scan flops' SCD pins, which the functional mode never selects: listed only
 SCAN_INPUTS = r"scan_in"
