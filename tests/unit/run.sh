@@ -20,7 +20,8 @@ case "${1:-}" in
     ;;
 esac
 
-out=build/unit
+# UNIT_OUT can name another output folder
+out=${UNIT_OUT:-build/unit}
 mkdir -p "$out/cases"
 passed=0
 failed=0
@@ -94,6 +95,15 @@ if build decoder $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv \
   simulate decoder "$out/decoder.log"
 else
   record decoder fail "build failed, see $out/decoder/build.log"
+fi
+
+# Decoder add-compare-select against the compare rule
+# ACS_RTL can name a copy of ncm_decoder_acs.sv to test instead, such as a mutant.
+if build decoder_acs "${ACS_RTL:-rtl/ncm_decoder_acs.sv}" tests/unit/tb_decoder_acs.sv; then
+  echo "running decoder_acs"
+  simulate decoder_acs "$out/decoder_acs.log"
+else
+  record decoder_acs fail "build failed, see $out/decoder_acs/build.log"
 fi
 
 # Scheduler job fields against responders of the other units
