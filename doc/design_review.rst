@@ -453,11 +453,9 @@ A testbench run is named by its
        ``entry_written``, which the one-hot copy removes by itself (all
        twelve runs passed at 13.333 ns with the one-hot copy alone in the
        review's copy of the RTL).
-     - The grade's testbench runs at 11.111 ns and 13.333 ns
-       (``+test=boundaries`` and ``+test=derotation`` raise ``BA_COUNT`` in
-       a dwell) and the grade's first clock stage. No run drops the work
-       entry in the cycle of ``meas_done``, which the unchanged compare
-       keeps as in release 2.0.
+     - The scheduler unit test's stale-job case, which drops the work
+       entry in the cycle of ``meas_done`` (``tests/unit``, run ``sched``),
+       and the scheduler's equivalence proof
    * - R35
      - The plan gives the equalizer's recursion more margin from a compare
        that reads the sign of the difference beside the candidate sums.
@@ -476,8 +474,8 @@ A testbench run is named by its
        stage reports every ``u_mlse.metric`` endpoint, and if the loop falls
        under the margin the metric registers and their loads are placed as
        one group.
-     - The grade's first clock stage, sign-off of the grade, and
-       ``eq_cycles`` equal to ``eq_symbols`` in the grade's testbench runs
+     - The path reports of the clock stage, which list every
+       ``u_mlse.metric`` endpoint (run 30: +0.794 ns at worst)
    * - R36
      - The plan says that IDLE with work waiting lasts one cycle. After the
        last word of a period report is handed over, the scheduler returns to
@@ -491,8 +489,8 @@ A testbench run is named by its
      - Fixed in the plan. The IDLE term of the job gate's enable takes
        ``~report_waiting``, a register that ``launch`` already requires, so
        the enable still covers every load.
-     - The gate tests (edge share of the job gate on the workload) and the
-       power of the grade on the workload
+     - The gate tests' edge share (job gate 111 of 107,757 edges, 0.103%)
+       and the scheduler's equivalence proof
    * - R37
      - The plan computes the window gate's registered flags from the next
        values of the phase and lag counters. ``filling`` also depends on
@@ -506,8 +504,8 @@ A testbench run is named by its
      - Fixed in the plan. Each flag takes the next values of ``state``,
        ``loaded``, ``lags_done``, ``phase`` and ``lag``, including their
        loads at ``sync_start`` and ``pass_start``.
-     - The sync gate tests against the model's results, and the grade's
-       testbench runs
+     - The sync equivalence proof (every register equal from a start with
+       all registers at zero) and the sync gate tests
    * - R38
      - The plan says that the scan chains do not change. The grade takes 25
        core_clk flip-flops out (the read register and ``sample_valid``) and
@@ -519,7 +517,7 @@ A testbench run is named by its
        the same rules (by clock tree, about equal lengths, none ending on a
        first synchronizer stage).
      - The scan shift simulation through every chain on the grade's
-       database
+       database (``make signoff``, own checks)
    * - R39
      - The plan leaves the interface description as it is, although the
        grade changes what it states. Its section "RF and sequencer timing"
@@ -535,8 +533,8 @@ A testbench run is named by its
        description takes the grade's port budgets and the delivery at the
        second core_clk edge (the third when late), with the gain word still
        at the sixth edge after it. Until then it describes release 2.0.
-     - Reading of the interface description against the grade's
-       constraints and the testbench
+     - The interface description, sections Port timing and RF and
+       sequencer timing
    * - R40
      - The gain-latency table of the grade rests on run 27's closed form.
        The sweep that measured it (``tests/agc_chain``) checks that the read
@@ -550,8 +548,9 @@ A testbench run is named by its
        edge. Run 28 found the same on the patched copy, where every run of
        the sweep failed on the read register check while the edges were
        one shorter.
-     - The gain-latency sweep at 11.111 ns and 13.333 ns, with and without
-       a late first stage
+     - The gain latency sweep on the chain of eight edges (12 worst and 10
+       best at 11.111 ns, 11 and 9 at 13.333 ns). It fails with the read
+       register put back or a third synchronizer flop.
    * - R41
      - The comment above the ``hresetn`` multicycle in the trial's
        ``func.sdc`` says that the testbench fails a release outside 1.0 to
@@ -562,7 +561,7 @@ A testbench run is named by its
      - Low
      - Fixed. The comment now gives the testbench's window of 1.0 ns to the
        budget, scaled with the period (11.083 ns at 11.111 ns).
-     - Reading of the grade's constraints against the testbench
+     - The comment above the ``hresetn`` multicycle in the constraints
    * - R42
      - The plan counts 524 endpoints under +0.4 ns, but its groups add up to
        523. Run 26's list also has one endpoint from the equalizer into a
@@ -572,4 +571,4 @@ A testbench run is named by its
      - Fixed in the plan. The equalizer's group counts 116 endpoints and
        names the path into a performance counter, which the plain additions
        of the counters cover.
-     - The grade's first clock stage read with ``PATHS_LIMIT=0.4``
+     - Runs 30 and 31 (``make paths`` with ``PATHS_LIMIT=0.4``)
