@@ -34,6 +34,7 @@ done
 # Compare every register and clock gate latch, and the window gate flags with the reference terms that they replace
 # Both copies start with every register at zero and share free inputs, the clock and the resets included.
 exec python3 tests/equiv/sync/unit_equiv.py --unit sync --top ncm_sync --reference e1f4e04 --out "$out" \
-  --files rtl/ncm_sync.sv rtl/ncm_sync_cordic.sv rtl/ncm_clock_gate.sv --param SCH_TAPS=8 \
+  --files rtl/ncm_sync.sv rtl/ncm_sync_cordic.sv rtl/ncm_clock_gate.sv --added rtl/ncm_late_select.sv \
+  --param SCH_TAPS=8 \
   --anchor "  assign shift       = fifo_ready && (filling || (lag_mode && last_phase && !lag_stop));"$'\n' \
   --observe filling --observe "lag_shift=lag_mode && last_phase && !lag_stop" --latches 3 "${damage[@]}"

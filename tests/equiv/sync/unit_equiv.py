@@ -15,6 +15,7 @@ parser.add_argument("--unit", required=True, help="name in the progress lines")
 parser.add_argument("--top", required=True, help="module of the unit")
 parser.add_argument("--reference", required=True, help="commit of the reference RTL")
 parser.add_argument("--files", required=True, nargs="+", help="RTL files of the unit and its submodules")
+parser.add_argument("--added", nargs="+", default=[], help="RTL files that only the new unit has, read unchanged")
 parser.add_argument("--param", action="append", default=[], help="NAME=VALUE for both tops")
 parser.add_argument("--blackbox", action="append", default=[], help="macro stub FILE:INSTANCE, read as a black box")
 parser.add_argument("--observe", action="append", default=[],
@@ -106,6 +107,13 @@ for name in options.files:
     path = os.path.join(out, "new", os.path.basename(name))
     open(path, "w").write(text)
     gate_files.append(path)
+for name in options.added:
+    if not os.path.isfile(os.path.join(ROOT, name)):
+        not_proved(f"{name} is missing")
+    path = os.path.join(out, "new", os.path.basename(name))
+    shutil.copyfile(os.path.join(ROOT, name), path)
+    gate_files.append(path)
+    progress(f"{name} is read into the new copy only")
 
 # Build the miter
 # Both copies are flattened, every flip-flop and every clock gate latch becomes an output, and each black-box macro
@@ -236,7 +244,8 @@ if code == 0 and "Networks are equivalent" in log:
     progress(f"every compared signal is equal in every step ({elapsed[-1] if elapsed else '?'} s in dprove)")
     print(f"{tag} PROVED", flush=True)
     sys.exit(0)
-if code == 0 and "Networks are not equivalent" in log:
+# Simulation reports a difference in capitals, the SAT engines in lower case
+if code == 0 and re.search(r"Networks are not equivalent", log, re.I):
     asserted = re.findall(r"Output (\d+) of miter \S+ was asserted in frame (\d+)", log)
     if not asserted:
         not_proved(f"dprove found the networks different but named no output, see {out}/dprove.log")
