@@ -11,6 +11,11 @@ module ncm_sync_cordic (
 
   localparam int STEPS = 14;
 
+  // Carry-select blocks of the rotation adders, widening toward the top
+  localparam int BLOCKS = 5;
+  localparam int BLOCK_START [BLOCKS + 1] = '{0, 3, 6, 10, 15, 22};
+  localparam int FIRST = BLOCK_START[1];
+
   logic               running;
   logic               rotate;
   logic [3:0]         step;
@@ -21,6 +26,15 @@ module ncm_sync_cordic (
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
   logic [15:0]        arctan;
+  logic               y_negative;
+  logic [21:0]        x_operand;
+  logic [21:0]        y_operand;
+  logic [FIRST:0]     x_first;
+  logic [FIRST:0]     y_first;
+  logic [BLOCKS:1]    x_carry;
+  logic [BLOCKS:1]    y_carry;
+  logic [21:0]        x_sum;
+  logic [21:0]        y_sum;
 
   // Arctangent of 2^-step in 2^-16 cycles
   always_comb begin
@@ -79,6 +93,59 @@ module ncm_sync_cordic (
   end
 
   // Rotate toward the positive x axis
+  // The sign of y inverts the shifted operand and gives the carry in, so each coordinate takes one adder.
+  assign y_negative = y[21];
+  assign x_operand  = y_shifted ^ {22{y_negative}};
+  assign y_operand  = x_shifted ^ {22{!y_negative}};
+
+  // Add the first block with the carry in
+  assign x_first          = {1'b0, x[FIRST-1:0]} + {1'b0, x_operand[FIRST-1:0]} + (FIRST + 1)'(y_negative);
+  assign y_first          = {1'b0, y[FIRST-1:0]} + {1'b0, y_operand[FIRST-1:0]} + (FIRST + 1)'(!y_negative);
+  assign x_sum[FIRST-1:0] = x_first[FIRST-1:0];
+  assign y_sum[FIRST-1:0] = y_first[FIRST-1:0];
+  assign x_carry[1]       = x_first[FIRST];
+  assign y_carry[1]       = y_first[FIRST];
+
+  // Select each further block by the carry into it
+  // The selects stay apart from the block sums until mapping is done. Written as plain additions, the adders were
+  // merged by mapping into ripple chains that left 19 to 23 levels and missed the stage at the slow corner.
+  for (genvar block = 1; block < BLOCKS; block++) begin : g_block
+    localparam int LOW   = BLOCK_START[block];
+    localparam int WIDTH = BLOCK_START[block + 1] - LOW;
+
+    logic [WIDTH:0] x_without;
+    logic [WIDTH:0] x_with;
+    logic [WIDTH:0] x_block;
+    logic [WIDTH:0] y_without;
+    logic [WIDTH:0] y_with;
+    logic [WIDTH:0] y_block;
+
+    assign x_without = {1'b0, x[LOW+:WIDTH]} + {1'b0, x_operand[LOW+:WIDTH]};
+    assign x_with    = {1'b0, x[LOW+:WIDTH]} + {1'b0, x_operand[LOW+:WIDTH]} + (WIDTH + 1)'(1);
+    assign y_without = {1'b0, y[LOW+:WIDTH]} + {1'b0, y_operand[LOW+:WIDTH]};
+    assign y_with    = {1'b0, y[LOW+:WIDTH]} + {1'b0, y_operand[LOW+:WIDTH]} + (WIDTH + 1)'(1);
+
+    ncm_late_select #(.WIDTH(WIDTH + 1)) u_x_select (
+      .select    (x_carry[block]),
+      .when_low  (x_without),
+      .when_high (x_with),
+      .out       (x_block)
+    );
+
+    ncm_late_select #(.WIDTH(WIDTH + 1)) u_y_select (
+      .select    (y_carry[block]),
+      .when_low  (y_without),
+      .when_high (y_with),
+      .out       (y_block)
+    );
+
+    assign x_sum[LOW+:WIDTH]  = x_block[WIDTH-1:0];
+    assign y_sum[LOW+:WIDTH]  = y_block[WIDTH-1:0];
+    assign x_carry[block + 1] = x_block[WIDTH];
+    assign y_carry[block + 1] = y_block[WIDTH];
+  end
+
+  // Load or step the vector
   always_ff @(posedge clk) begin
     if (load) begin
       if (x_start < 0) begin
@@ -91,14 +158,12 @@ module ncm_sync_cordic (
         angle <= 16'h0000;
       end
     end else if (running && rotate) begin
-      if (y >= 0) begin
-        x     <= x + y_shifted;
-        y     <= y - x_shifted;
-        angle <= angle + arctan;
-      end else begin
-        x     <= x - y_shifted;
-        y     <= y + x_shifted;
+      x <= x_sum;
+      y <= y_sum;
+      if (y_negative) begin
         angle <= angle - arctan;
+      end else begin
+        angle <= angle + arctan;
       end
     end
   end
