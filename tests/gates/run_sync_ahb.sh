@@ -64,7 +64,7 @@ run_test() {
   local name=$1 rtl=$2 folder=$3 label=$4
   local sources=("$rtl/ncm_ahb.sv")
   if [[ $name == sync ]]; then
-    sources=(rtl/ncm_reset_sync.sv "$rtl/ncm_sync_cordic.sv" "$rtl/ncm_sync.sv")
+    sources=(rtl/ncm_reset_sync.sv "$rtl/ncm_late_select.sv" "$rtl/ncm_sync_cordic.sv" "$rtl/ncm_sync.sv")
   fi
   echo "building $label"
   if ! build "$name" "$rtl" "$folder" "${sources[@]}"; then
