@@ -896,6 +896,8 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Legalize the tree and the repairs

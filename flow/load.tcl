@@ -36,3 +36,27 @@ proc open_stage {name} {
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
 }
+
+# Take out the links of rebuffer chains, each a rebuffer cell whose only load is the next one
+# Setup repair can string dozens of buf_1 rebuffers in a row on one net, which then lies on the worst path (run 32).
+proc remove_rebuffer_chains {} {
+  set links {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [[$term getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend links [$inst getName]
+    }
+  }
+  puts "rebuffer chains: [llength $links] links removed"
+  if {[llength $links]} {
+    remove_buffers {*}[get_cells $links]
+  }
+}
