@@ -45,6 +45,8 @@ started = time.time()
 # Read the bench from the design description
 design = json.loads(need(options.design).read_text())
 bench = design.get("bench", {})
+# Run the workload at the first clock's period, as sign-off does
+period = design["clocks"][0]["period_ns"]
 if WORKLOAD not in bench.get("plusargs", []):
     fail(f"{options.design} lists no {WORKLOAD} run")
 bench_files = [need(name) for name in bench.get("files", [])]
@@ -119,11 +121,11 @@ else:
 # Run the workload
 saif = work / "workload.saif"
 saif.unlink(missing_ok=True)
-say(f"running {bench['top']} {WORKLOAD}")
+say(f"running {bench['top']} {WORKLOAD} at {period} ns")
 begun = time.time()
 with open(work / "workload.log", "w") as log:
-    result = subprocess.run([str(binary), WORKLOAD, f"+saif={saif}", f"+scope={'.'.join(scope)}"], stdout=log,
-                            stderr=subprocess.STDOUT)
+    result = subprocess.run([str(binary), WORKLOAD, f"+saif={saif}", f"+scope={'.'.join(scope)}", f"+period_ns={period}"],
+                            stdout=log, stderr=subprocess.STDOUT)
 output = (work / "workload.log").read_text()
 for line in output.splitlines():
     if line.startswith(("FIGURE", "BENCH", "progress", "counting", "FAIL")) or "time slots" in line:
