@@ -36,3 +36,27 @@ The 17 endpoints left under +0.4 ns are ``l1_ready`` into
 -0.168 ns, and eleven sync, RXLEV and equalizer endpoints from +0.305 to
 +0.398 ns. Sizing cannot mend the first five, so they take RTL changes
 (run 30, "What followed").
+
+Power estimate
+--------------
+
+``make power-estimate FLOW_DIR=build/exp_cts1 POWER_STAGE=4_cts THREADS=3``
+ran the workload on this run's netlist at 11.111 ns (the estimate now takes
+the period from ``design.json``, as sign-off does; it had run at the
+bench's default of 13.333 ns) and read, at tt on placement parasitics:
+
+=========================  =======
+Class                      mW
+=========================  =======
+``power_mw``               32.214
+``clock_power_mw``         5.784
+``internal_power_mw``      4.798
+``switching_power_mw``     3.307
+``sequential_power_mw``    1.451
+``combinational_power_mw`` 0.767
+``macro_power_mw``         24.212
+=========================  =======
+
+That is under the plan's 32.5 mW and the goal of 33.0 mW before routing.
+Release 2.0's clock stage read 31.67 mW in the same way at 75 MHz (run 19
+on the trial of runs 17 and 18).
