@@ -330,3 +330,13 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``32_rebuffer_chains.rst``
+     - clock stage with the late selects, stopped in global routing (rebuffer chains)
+     - 8
+     - 51,692 (synthesis)
+     - -0.864 (clock stage)
+     - -0.887
+     - +0.118 (ff)
+     - \-
+     - \-
+     - \-
