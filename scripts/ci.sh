@@ -22,6 +22,20 @@ step() {
   fi
 }
 
+# Run the flow's steps beside the functional ones, since each side leaves cores idle
+flow_steps() {
+  step flow make place
+  step early make signoff-early
+  step floorplan make check-floorplan
+  step trunk-check make trunk-check-damage
+  step pin-compare make pin-compare-damage PIN_LEF=views/1.2/ncm.lef PIN_REFERENCE=views/1.1/ncm.lef
+  echo "$passed $failed ${failures[*]}" > build/ci_flow.result
+}
+mkdir -p build
+rm -f build/ci_flow.result
+flow_steps > build/ci_flow.log 2>&1 &
+flow_pid=$!
+
 step models make models
 step unit bash tests/unit/run.sh
 step fifo-reset make fifo-reset
@@ -30,11 +44,20 @@ step signoff make signoff-ci
 step bench-75mhz make bench-75mhz
 step mutant-proof make mutant-proof
 step equiv make equiv
-step flow make place
-step early make signoff-early
-step floorplan make check-floorplan
-step trunk-check make trunk-check-damage
-step pin-compare make pin-compare-damage PIN_LEF=views/1.2/ncm.lef PIN_REFERENCE=views/1.1/ncm.lef
+
+# Show the flow's steps and add their counts
+wait $flow_pid
+cat build/ci_flow.log
+if [[ -f build/ci_flow.result ]]; then
+  read -r flow_passed flow_failed flow_failures < build/ci_flow.result
+  passed=$((passed + flow_passed))
+  failed=$((failed + flow_failed))
+  [[ -n ${flow_failures:-} ]] && failures+=($flow_failures)
+else
+  failed=$((failed + 1))
+  failures+=(flow-steps)
+  echo "== the flow's steps ended without a result"
+fi
 
 [[ $failed -eq 0 ]] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
