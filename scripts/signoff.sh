@@ -37,11 +37,14 @@ part mutant_proof $make mutant-proof || status=1
 part fifo_reset $make fifo-reset || status=1
 part gate_tests $make gate-tests || status=1
 part gate_tests_break $make gate-tests-break || status=1
+part equiv $make equiv || status=1
+part equiv_damage $make equiv-damage || status=1
+part bench_75mhz $make bench-75mhz || status=1
 wait $ncm || status=1
 
 # Show the verdict and the own checks' results
 grep -E '^SIGNOFF' $logs/signoff_ncm.log | sed "s/^/[signoff_ncm] /"
-for log in checks_ncm mutant_proof fifo_reset gate_tests gate_tests_break; do
+for log in checks_ncm mutant_proof fifo_reset gate_tests gate_tests_break equiv equiv_damage bench_75mhz; do
   grep -E 'PASS|FAIL' $logs/$log.log | sed "s/^/[$log] /"
 done
 exit $status
