@@ -146,6 +146,8 @@ DIODE_CELL       = sky130_fd_sc_hd__diode_2
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 ECO_HOLD_MARGIN  = 0.05
+# Setup repair on the extracted routes leaves this much for the reroute of the nets that it touches
+ECO_SETUP_MARGIN = 0.1
 # hclk may arrive this many ns before core_clk at the crossing registers, and never after
 ECO_HCLK_EARLY   = 0.15
 # Worst clock-pin slew at ss before a leaf net is split: the specification's 150 ps at tt is about 0.23 ns at ss

@@ -162,6 +162,15 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
 
+# Repair setup and hold with the scan enable free, as after the tree, while every net still has its extracted
+# parasitics: once the diodes and buffers below change nets, the repair no longer sees their delays and found no
+# violation where extraction showed one (run 33)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+progress "repair_timing done"
+
 # Time the clock trees without derates below, as the own clock report does
 unset_timing_derate
 
@@ -351,24 +360,15 @@ foreach inst [$block getInsts] {
 }
 progress "npc.2 pairs: $swapped and2_0 cells became and2_1, [llength $relegalize] cells legalized again"
 
-# Protect the gates with diodes first, so that the repair below sees their load
+# Protect the gates with diodes
 repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin 10
 progress "repair_antennas done"
 
 # Repair slew, capacitance and fanout with the static test nets free
 # test_mode and scan_en are constants under the functional case analysis, which hides their long nets from repair.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 progress "repair_design done"
-
-# Repair setup and hold with the scan enable free, as after the tree
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-repair_timing -setup -max_passes $::env(SETUP_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-progress "repair_timing done"
 
 # Legalize new and resized cells with the others locked
 # New cells are padded by one site, because a diode that abuts a pin can leave the router no access point (DRT-1231).
