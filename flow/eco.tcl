@@ -366,7 +366,10 @@ progress "repair_antennas done"
 
 # Repair slew, capacitance and fanout with the static test nets free
 # test_mode and scan_en are constants under the functional case analysis, which hides their long nets from repair.
+# The setup repair above resized cells on routed nets, for which the resizer can build no tree from global routes
+# (RSZ-0074), so this repair reads placement estimates.
 unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 progress "repair_design done"
 
