@@ -134,7 +134,7 @@ eco2: eco
 
 # Route again the clock tree nets that the routes left over the clock layer check's allowance on met1 and met2
 clock_reroute: eco2
-	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl $(FLOW_DIR)/5_4_eco.odb \
+	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_4_eco.odb \
 	  -- $(OPENROAD) flow/clock_reroute.tcl
 	@grep -E '^\[clock_reroute\]' $(FLOW_DIR)/5_5_clock.log
 

@@ -47,18 +47,32 @@ proc is_tree_net {net} {
   return 1
 }
 
+# A trunk or clock pin net keeps the trunk check's allowance, whatever it drives, since the post-route ECO leaves such a
+# net over it to this stage
+proc is_trunk_net {net} {
+  return [regexp {^(core_clk_pin_net|core_clk_trunk_[0-9]+_net|core_clk_tap_[0-9]+_net|hclk_pin_net|rf_clk_pin_net)$} \
+    [$net getName]]
+}
+
 set targets {}
+set allowances [dict create]
 foreach net [$block getNets] {
-  if {![is_tree_net $net]} continue
-  set allowance [expr {max(20.0 * [llength [$net getITerms]], 40.0)}]
+  if {[is_trunk_net $net] && [$net getWire] ne "NULL"} {
+    set allowance [expr {$::env(TRUNK_LOW_LAYER_MAX) * [llength [$net getITerms]]}]
+  } elseif {[is_tree_net $net]} {
+    set allowance [expr {max(20.0 * [llength [$net getITerms]], 40.0)}]
+  } else {
+    continue
+  }
   set low [low_length $net]
   if {$low > $allowance} {
     lappend targets $net
+    dict set allowances [$net getName] $allowance
     puts [format "\[clock_reroute\] %s: %.1f um of met1 and met2 for %d pins, over %.1f um" \
       [$net getName] $low [llength [$net getITerms]] $allowance]
   }
 }
-puts "\[clock_reroute\] [llength $targets] clock tree nets over their allowance"
+puts "\[clock_reroute\] [llength $targets] clock tree, trunk and pin nets over their allowance"
 
 if {[llength $targets]} {
   # Route the nets globally again
@@ -131,7 +145,7 @@ if {[llength $targets]} {
   # Stop when a net is still over its allowance
   set over 0
   foreach net $targets {
-    set allowance [expr {max(20.0 * [llength [$net getITerms]], 40.0)}]
+    set allowance [dict get $allowances [$net getName]]
     if {[$net getWire] eq "NULL"} {
       puts "\[clock_reroute\] [$net getName] has no route"
       incr over
@@ -148,3 +162,7 @@ if {[llength $targets]} {
   }
 }
 save_stage 5_5_clock
+
+# Keep the trunk on its clock layers
+source flow/trunk_check.tcl
+check_trunk_layers -detailed_route $::env(TRUNK_LOW_LAYER_MAX)
