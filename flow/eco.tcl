@@ -162,10 +162,14 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
 
-# Repair setup and hold with the scan enable free, as after the tree, while every net still has its extracted
-# parasitics: once the diodes and buffers below change nets, the repair no longer sees their delays and found no
-# violation where extraction showed one (run 33)
-unset_case_analysis [get_ports scan_en]
+# Repair slew, capacitance and fanout, and then setup and hold with the scan enable free, as after the tree, while
+# every net still has its extracted parasitics: once the diodes below change nets, the repair no longer sees their
+# delays, and it found no violation where extraction showed one (run 33)
+# test_mode and scan_en are constants under the functional case analysis, which hides their long nets from repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+progress "repair_design done"
+set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -364,14 +368,13 @@ progress "npc.2 pairs: $swapped and2_0 cells became and2_1, [llength $relegalize
 repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin 10
 progress "repair_antennas done"
 
-# Repair slew, capacitance and fanout with the static test nets free
-# test_mode and scan_en are constants under the functional case analysis, which hides their long nets from repair.
-# The setup repair above resized cells on routed nets, for which the resizer can build no tree from global routes
+# Repair the slew and capacitance that the diodes add, with the test nets free again
+# The repairs above resized cells on routed nets, for which the resizer can build no tree from global routes
 # (RSZ-0074), so this repair reads placement estimates.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-progress "repair_design done"
+progress "repair_design after the diodes done"
 
 # Legalize new and resized cells with the others locked
 # New cells are padded by one site, because a diode that abuts a pin can leave the router no access point (DRT-1231).
