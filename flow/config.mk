@@ -34,7 +34,10 @@ DONT_USE       = *__probe* *__lpflow* *__einv* *__ebuf* *__clkdly* *__dlymetal* 
 SYNTH_DONT_USE = $(DONT_USE) *__dlygate* *__dl* *__edf* *__dfxbp* *__dfrbp* *__dfsbp* *__dfbb* *__dfrtn* *__sdf*
 
 # Floorplan
+# The die was sized at RTL freeze for 46% utilization of the frozen netlist, and every later release keeps it
 UTILIZATION = 46
+DIE_WIDTH   = 3246.0
+DIE_HEIGHT  = 1623.0
 # Die height over width
 ASPECT      = 0.5
 CORE_MARGIN = 20

@@ -24,15 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Size the die exactly twice as wide as high, with the core inside it at the target utilization
+# Take the die fixed at RTL freeze, and report the utilization of the core inside it
+# Sizing the die from the utilization of each netlist put the grade's larger netlist on a die of 3252 x 1626 um
+# (run 33), which moves every pin.
 set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
-set ratio [expr {1.0 / $::env(ASPECT)}]
-set quadratic_b [expr {2.0 * $margin * (1.0 + $ratio)}]
-set quadratic_c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {ceil((sqrt($quadratic_b * $quadratic_b - 4.0 * $ratio * $quadratic_c) + $quadratic_b) / (2.0 * $ratio))}]
-set die_width [expr {$die_height * $ratio}]
-puts [format "cell area %.0f um2, macro area %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set utilization [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]
+puts [format "cell area %.0f um2, macro area %.0f um2, die %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area \
+  $die_width $die_height $utilization]
 
 # Place the core inside the die
 # The core's corners snap inward to the site grid, so it may lose a fraction of a row on each side.
