@@ -340,3 +340,13 @@ reached. Each row links to its record.
      - \-
      - \-
      - \-
+   * - ``33_grade_routed.rst``
+     - the grade routed and signed off (FAIL: slew and capacitance, outline)
+     - 8
+     - 51,589
+     - +0.111 (extracted)
+     - 0.0
+     - +0.034 (ff)
+     - 0
+     - 0
+     - 554,333
