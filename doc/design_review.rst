@@ -475,7 +475,10 @@ A testbench run is named by its
        under the margin the metric registers and their loads are placed as
        one group.
      - The path reports of the clock stage, which list every
-       ``u_mlse.metric`` endpoint (run 30: +0.794 ns at worst)
+       ``u_mlse.metric`` endpoint (run 30: +0.794 ns at worst; run 33:
+       +0.455 ns, then -0.06 ns on the global routing estimate and at least
+       +0.111 ns after the post-route ECO, so the metric registers were not
+       grouped)
    * - R36
      - The plan says that IDLE with work waiting lasts one cycle. After the
        last word of a period report is handed over, the scheduler returns to
