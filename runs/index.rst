@@ -350,3 +350,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 554,333
+   * - ``35_frozen_outline.rst``
+     - the grade on the frozen outline, through global routing (ended unrouted)
+     - 8
+     - 51,589
+     - +0.076 (clock stage)
+     - 0.0
+     - +0.085 (ff)
+     - 0
+     - \-
+     - \-
