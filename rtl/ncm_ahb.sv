@@ -106,6 +106,7 @@ module ncm_ahb (
   logic       in_rank;
   logic       in_core_misc;
   logic       core_space;
+  logic       core_write;
   logic       bad_access;
 
   assign transfer     = hsel & hready & htrans[1];
@@ -114,7 +115,8 @@ module ncm_ahb (
   assign in_rank      = (word_addr[9:3] == 7'b0010100) & (word_addr[2:0] <= 3'd5);
   assign in_core_misc = (word_addr >= ADDR_STATUS) & (word_addr <= ADDR_PERF_SYM);
   assign core_space   = in_level | in_rank | in_core_misc;
-  assign bad_access   = (hsize != 3'd2) | (core_space & ~core_ready);
+  assign core_write   = hwrite & (word_addr == ADDR_BCCH_CMD);
+  assign bad_access   = (hsize != 3'd2) | ((core_space | core_write) & ~core_ready);
 
   // Data phase state
   logic       write_phase;

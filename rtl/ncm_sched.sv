@@ -212,6 +212,8 @@ module ncm_sched (
   logic [3:0] select_count;
   logic [5:0] gain [32];
   logic [3:0] count [32];
+  logic       select_reload;
+  logic       select_drop;
   logic       in_pass;
 
   assign in_pass = (state == AVERAGE_READ) | (state == AVERAGE_DRAIN) | (state == AVERAGE_DIVIDE);
@@ -228,9 +230,14 @@ module ncm_sched (
     end
   end
 
-  assign select_arfcn = ba_arfcn[10*select_entry +: 10];
-  assign select_gain  = gain[select_entry];
-  assign select_count = count[select_entry];
+  // Read gain and count as the bank will hold them after this edge
+  // The bank reloads an entry one edge after its ARFCN changes, so in the cycle of a write the stored gain and
+  // count still belong to the old carrier while ba_arfcn already holds the new one.
+  assign select_reload = list_wipe | entry_written[select_entry];
+  assign select_drop   = {1'b0, select_entry} >= ba_count;
+  assign select_arfcn  = ba_arfcn[10*select_entry +: 10];
+  assign select_gain   = select_reload ? cfg_gain_init : gain[select_entry];
+  assign select_count  = (select_reload | select_drop) ? 4'd0 : count[select_entry];
 
   // Dwell result accepted
   logic dwell_commit;
@@ -327,6 +334,7 @@ module ncm_sched (
   logic [2:0] data_step;
   logic [8:0] level_sum;
   logic [3:0] average_count;
+  logic [9:0] average_arfcn;
 
   always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,14 +344,17 @@ module ncm_sched (
       data_step     <= 3'd0;
       level_sum     <= 9'd0;
       average_count <= 4'd0;
+      average_arfcn <= 10'd0;
     end else begin
       read_valid <= state == AVERAGE_READ;
       read_step  <= average_step;
       data_valid <= read_valid;
       data_step  <= read_step;
+      // Take the count and the carrier together
       if ((state == AVERAGE_READ) & (average_step == 3'd0)) begin
         level_sum     <= 9'd0;
         average_count <= select_count;
+        average_arfcn <= select_arfcn;
       end else if (data_valid & ({1'b0, data_step} < average_count)) begin
         level_sum <= level_sum + {3'd0, hist_rdata[5:0]};
       end
@@ -398,7 +409,7 @@ module ncm_sched (
     .insert     (rank_insert),
     .new_index  (average_entry),
     .new_level  (average),
-    .new_arfcn  (select_arfcn),
+    .new_arfcn  (average_arfcn),
     .new_count  (average_count),
     .slot_valid (slot_valid),
     .slot_index (slot_index),
@@ -489,6 +500,7 @@ module ncm_sched (
   // Hold off new work while a report waits on layer 1
   // Handing over the last word is not enough, because it can still sit in the decoder's output register.
   logic report_waiting;
+  logic failure_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,6 +509,17 @@ module ncm_sched (
       report_waiting <= 1'b1;
     end else if (rep_sent) begin
       report_waiting <= 1'b0;
+    end
+  end
+
+  // Mark a failure report until its word has moved
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failure_waiting <= 1'b0;
+    end else if (state == FAILURE_REPORT) begin
+      failure_waiting <= 1'b1;
+    end else if (rep_sent) begin
+      failure_waiting <= 1'b0;
     end
   end
 
@@ -509,6 +532,7 @@ module ncm_sched (
   logic bcch_accept;
   logic bcch_drop;
   logic bcch_new;
+  logic bcch_job;
 
   assign bcch_new    = (bcch_gen ^ bcch_copy) & ~init & host_ready;
   assign bcch_accept = bcch_new & ~bcch_busy;
@@ -530,7 +554,6 @@ module ncm_sched (
 
   always_comb begin
     period_done     = state == PERIOD_END;
-    reconf_done     = 1'b0;
     reconf_sch_done = 1'b0;
     bcch_done       = 1'b0;
     bcch_discard    = 1'b0;
@@ -539,25 +562,21 @@ module ncm_sched (
         bcch_discard = ~reconf_pending & bcch_busy & (~list_active | ({1'b0, bcch_entry_held} >= ba_count));
       end
       CAPTURE_RUN: begin
-        bcch_discard = (job_kind == JOB_BCCH) & meas_done & work_stale;
+        bcch_discard = bcch_job & meas_done & work_stale;
       end
       EQ_RUN: begin
-        bcch_discard = (job_kind == JOB_BCCH) & eq_done & work_stale;
+        bcch_discard = bcch_job & eq_done & work_stale;
       end
       DECODE_WAIT: begin
-        bcch_discard = (job_kind == JOB_BCCH) & work_stale;
+        bcch_discard = bcch_job & work_stale;
       end
       DECODE_RUN: begin
-        bcch_discard = (job_kind == JOB_BCCH) & dec_done & work_stale;
+        bcch_discard = bcch_job & dec_done & work_stale;
       end
       DECODE_SEND: begin
-        bcch_discard    = (job_kind == JOB_BCCH) & work_stale;
+        bcch_discard    = bcch_job & work_stale;
         bcch_done       = (job_kind == JOB_BCCH) & ~work_stale & dec_sent;
-        reconf_done     = (job_kind == JOB_RECONF) & ~work_stale & dec_sent;
-        reconf_sch_done = reconf_done;
-      end
-      FAILURE_REPORT: begin
-        reconf_done = rep_ready;
+        reconf_sch_done = (job_kind == JOB_RECONF) & ~work_stale & dec_sent;
       end
       default: begin
         bcch_discard = 1'b0;
@@ -565,21 +584,27 @@ module ncm_sched (
     endcase
   end
 
+  assign reconf_done = reconf_sch_done | (failure_waiting & rep_sent);
+
   // Decide what IDLE starts, in priority order
   logic reconf_drop;
+  logic result_waiting;
   logic idle_ready;
   logic reconf_go;
   logic bcch_go;
   logic dwell_go;
   logic launch;
 
-  assign reconf_drop = (state == IDLE) & reconf_pending & ~(ctrl_reconf & running & reconf_live);
-  assign idle_ready  = (state == IDLE) & ~reconf_drop & ~report_waiting;
-  assign reconf_go   = idle_ready & reconf_pending & gap;
-  assign bcch_go     = idle_ready & ~reconf_pending & ~bcch_discard & bcch_busy & gap;
-  assign average_go  = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry >= ba_count);
-  assign dwell_go    = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry < ba_count) & gap;
-  assign launch      = reconf_go | bcch_go | dwell_go;
+  // Hold off new work while the decoder still holds a cancelled result
+  // A result whose header was offered before its job went stale is still sent, so its message waits on layer 1.
+  assign result_waiting = dec_cancel & dec_busy;
+  assign reconf_drop    = (state == IDLE) & reconf_pending & ~(ctrl_reconf & running & reconf_live);
+  assign idle_ready     = (state == IDLE) & ~reconf_drop & ~report_waiting & ~result_waiting;
+  assign reconf_go      = idle_ready & reconf_pending & gap;
+  assign bcch_go        = idle_ready & ~reconf_pending & ~bcch_discard & bcch_busy & gap;
+  assign average_go     = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry >= ba_count);
+  assign dwell_go       = idle_ready & ~reconf_pending & ~bcch_busy & running & (next_entry < ba_count) & gap;
+  assign launch         = reconf_go | bcch_go | dwell_go;
 
   // Next state for each value of rep_ready
   // rep_ready follows l1_ready, which arrives late in the cycle, so both next states are formed without it and
@@ -739,6 +764,7 @@ module ncm_sched (
       next_entry     <= 6'd0;
       stale          <= 1'b0;
       reconf_pending <= 1'b0;
+      bcch_job       <= 1'b0;
       dec_cancel     <= 1'b0;
       meas_start     <= 1'b0;
       meas_abort     <= 1'b0;
@@ -776,6 +802,7 @@ module ncm_sched (
           if (launch) begin
             meas_start <= 1'b1;
             stale      <= 1'b0;
+            bcch_job   <= bcch_go;
           end
         end
 
@@ -859,6 +886,11 @@ module ncm_sched (
       // Restart the period from entry 0 when the list is emptied
       if (list_wipe) begin
         next_entry <= 6'd0;
+      end
+
+      // Release a BCCH job from its command at hresetn, so that its end raises no event
+      if (host_reset) begin
+        bcch_job <= 1'b0;
       end
     end
   end
@@ -1050,11 +1082,12 @@ module ncm_sched (
     end
   end
 
-  // Registers read by hclk, cleared only by srst_n
+  // Registers read by hclk, cleared by srst_n
+  // hresetn also ends a pending or running BCCH command, without an event.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       bcch_busy <= 1'b0;
-    end else if (bcch_done | bcch_discard) begin
+    end else if (bcch_done | bcch_discard | host_reset) begin
       bcch_busy <= 1'b0;
     end else if (bcch_accept) begin
       bcch_busy <= 1'b1;
@@ -1068,7 +1101,7 @@ module ncm_sched (
       evt_gen[0] <= evt_gen[0] ^ period_done;
       evt_gen[1] <= evt_gen[1] ^ reconf_done;
       evt_gen[2] <= evt_gen[2] ^ bcch_done;
-      evt_gen[3] <= evt_gen[3] ^ (bcch_drop | bcch_discard);
+      evt_gen[3] <= evt_gen[3] ^ (bcch_drop | (bcch_discard & host_ready));
     end
   end
 
