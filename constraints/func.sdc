@@ -88,3 +88,12 @@ set_max_delay 11.111 -ignore_clock_latency -from [get_clocks rf_clk] -to [get_cl
 set_false_path -hold -from [get_clocks rf_clk] -to [get_clocks core_clk]
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rf_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rf_clk]
+
+# The gain latency counts the write pointer from its rf_clk edge to the first synchronizer stage. It is
+# ceil((36.461 + phi) / T) + 7 cycles, and phi can reach the pointer's delay d plus one period, so 12 cycles at 11.111 ns
+# hold for d up to 7.98 ns and 11 cycles at 13.333 ns for d up to 3.54 ns. Bound the pointer to 3.54 ns, which keeps
+# both. d also counts the rf_clk tree's latency less the core_clk tree's, and the bound leaves both out, so it holds
+# d only while the rf_clk tree is no later at the pointer than the core_clk tree at the first stage. make fifo-latency
+# measures d with both trees on the routed database.
+set_max_delay 3.54 -ignore_clock_latency -from [get_clocks rf_clk] \
+  -to [get_pins {u_rxlev.u_fifo.g_pointer_sync[*].u_write_sync.stage1*/D}]

@@ -94,3 +94,27 @@ port-arcs-damage:
 	else \
 	  echo "[port-arcs-damage] FAIL: the check did not fail on the damaged port (exit $$code)"; exit 1; \
 	fi
+
+# Write pointer delay into the core synchronizer, with both clock trees, against the gain latency's 3.54 ns at every
+# corner. fifo-latency-damage delays rf_clk by 4 ns and must fail.
+FIFO_ODB  ?= $(FLOW_DIR)/6_final.odb
+FIFO_SPEF ?= $(FLOW_DIR)/6_final.CORNER.spef
+FIFO_DAMAGE ?=
+
+.PHONY: fifo-latency fifo-latency-damage
+
+fifo-latency:
+	@test -f $(FIFO_ODB) || { echo "[fifo-latency] FAIL: no database $(FIFO_ODB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  spef=$$(echo '$(FIFO_SPEF)' | sed "s/CORNER/$$corner/g"); \
+	  ODB=$(FIFO_ODB) CORNER=$$corner SPEF=$$spef PDK_ROOT=$(PDK_ROOT) FIFO_DAMAGE=$(FIFO_DAMAGE) \
+	    $(CHECKS_ROAD) scripts/fifo_latency.tcl > $(CHECKS_DIR)/fifo_latency_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(\[fifo_latency\]|pointer|PASS|FAIL|Error)' $(CHECKS_DIR)/fifo_latency_$$corner.log; \
+	  grep -qE '^PASS ' $(CHECKS_DIR)/fifo_latency_$$corner.log || status=1; \
+	done; exit $$status
+
+fifo-latency-damage:
+	@if $(MAKE) -s --no-print-directory fifo-latency FIFO_DAMAGE=1 CHECKS_DIR=$(CHECKS_DIR)/damage; then \
+	  echo "[fifo-latency-damage] FAIL: the check passed with rf_clk 4 ns late"; exit 1; \
+	else echo "[fifo-latency-damage] PASS: the check fails with rf_clk 4 ns late, as it must"; fi
