@@ -347,7 +347,8 @@ are ignored. A register is written at the hclk edge that ends the data phase.
      - OKAY, no wait state, data 0
    * - ``hsize`` other than 2 (32 bits)
      - Two-cycle ERROR, no effect
-   * - Any transfer to a core-side address while the core is in reset
+   * - Any transfer to a core-side address, or a write to BCCH_CMD, while
+       the core is in reset
      - Two-cycle ERROR, no effect
 
 In a two-cycle ERROR, ``hresp`` is high in both cycles and ``hreadyout`` is
@@ -431,13 +432,16 @@ as 0 and ignore writes.
      - RANK[r]
      - RO, core
      - 0
-     - [31] valid, [20:16] BA index, [5:0] average RXLEV, for rank r (0 to 5)
+     - [31] valid, [20:16] BA index, [5:0] average RXLEV, for rank r (0 to
+       5). When [31] is 0, the other fields are free.
    * - 0x2A0
      - STATUS
      - RO, core
      - 0
      - [0] running, [1] ``l1_gap`` as registered, [2] reconfirmation
-       pending, [15:8] periods completed, modulo 256
+       pending or running, [15:8] periods completed, modulo 256. A
+       reconfirmation that is discarded keeps [2] set until its running step
+       ends.
    * - 0x2A4
      - SCH_RESULT0
      - RO, core
@@ -504,8 +508,8 @@ Interrupts
      - A BCCH block has been sent.
    * - 3
      - A BCCH command was dropped. It was written while another was busy,
-       its entry lay outside the list, or the entry was written or the list
-       emptied while it ran.
+       its entry lay outside the list, or while it ran its entry was written
+       or dropped or BA_COUNT emptied the list.
 
 A status bit is set when its event arrives and cleared when you write 1 to
 it. A bit set in the same cycle as your clear stays set. ``l1_irq`` is the
@@ -525,7 +529,12 @@ or the command has been dropped. The other fields read back as last written.
 
 A command is served between dwells, after a pending reconfirmation and ahead
 of the next dwell, whether or not ``CTRL.run`` is set. Its entry must lie
-inside the list when it starts.
+inside the list when it starts. A command whose entry lies outside the list
+when the scheduler reaches it between jobs is dropped at once, also while
+``l1_gap`` is low or a report waits. A BCCH capture needs one gap of
+2 ``cfg_settle`` + W + offset + 3,898 samples (about 15 ms at the real rate).
+A command whose capture never fits holds off the dwells until you write its
+entry.
 
 Layer-1 stream
 --------------
@@ -539,7 +548,8 @@ until the word moves, and a message whose header has been offered completes
 unless the core is reset. A decoder result whose job becomes stale before its
 header is offered is dropped. One whose header is already offered still goes
 out, and you can recognize it by its BA index and ARFCN, which no longer
-match the list.
+match the list. It sets neither IRQ_STATUS[1] nor IRQ_STATUS[2] and leaves
+SCH_RESULT unchanged.
 
 A message is a header word followed by N words, and ``l1_last`` is high on its
 last word. Words of two messages do not interleave. When a decoder result and
@@ -668,8 +678,10 @@ dwell or capture starts only while the registered copy of ``l1_gap`` is
 high. If edge
 E is the first core_clk edge that samples ``l1_gap`` low, ``seq_strobe`` can
 still be high in the cycle that follows E, and it stays low from the next
-edge on. The unfinished window or capture is discarded, and the entry or job
-is started again in a later gap.
+edge on. A level dwell whose last gain word rises at E keeps its result. A
+capture whose last sample is taken at E or later is discarded. The
+unfinished window or capture is discarded, and the entry or job is started
+again in a later gap.
 
 When requests meet
 ------------------
@@ -685,10 +697,15 @@ When requests meet
        because the two clocks are synchronous and the path is timed. The
        order is free. If a dwell on entry e has started, it is stopped and
        discarded, and entry e is measured again with the new carrier before
-       the period moves on.
+       the period moves on. No strobe rises after the first core_clk edge
+       that follows the end of the write's data phase.
    * - An AHB write to BA_COUNT while a dwell runs
      - If the new count drops the running entry or empties the list, the
        dwell is stopped and discarded. Otherwise it completes normally.
+   * - A BA_ENTRY or BA_COUNT write, or ``hresetn``, during the averaging
+       pass
+     - The pass reads the entries that it has not yet visited after the
+       change and the others before it, completes and sends its report.
    * - An AHB read of LEVEL, RANK, STATUS, SCH_RESULT or a counter while the
        core updates it
      - The read returns the whole old or the whole new value. Two reads are
@@ -761,8 +778,9 @@ chains that each reset must clear.
        reset.
    * - ``hresetn`` asserted during a dwell or job
      - The dwell or capture stops at once, a running job is discarded, and
-       the scheduler idles until software restarts it. A layer-1 message
-       whose header has been offered completes.
+       the scheduler idles until software restarts it. A BCCH command that
+       is pending or running is discarded without an event, and BCCH_CMD
+       reads 0. A layer-1 message whose header has been offered completes.
    * - AHB transfer in the first hclk cycle after ``hresetn`` rises
      - It is accepted and takes effect.
    * - Both resets together
