@@ -196,8 +196,9 @@ include flow/handoff.mk
 fifo-reset:
 	python3 tests/fifo_reset/run.py rtl build/fifo_reset
 
-# Sequential equivalence of each unit that the 90 MHz grade changed against its reference (release 2.0, or release
-# 2.0 with the FIFO read register cut for RXLEV); an undecided proof fails
+# Sequential equivalence of each unit that the 90 MHz grade changed against its reference (release 2.0, release 2.0
+# with the FIFO read register cut for RXLEV, or release 2.0 with release 3.0's functional changes for the
+# scheduler); an undecided proof fails
 EQUIV_UNITS = rxlev sched decoder_acs decoder sync mlse
 
 .PHONY: equiv equiv-damage

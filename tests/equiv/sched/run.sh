@@ -47,16 +47,18 @@ started=$SECONDS
 units=(ncm_sched ncm_sched_divide ncm_sched_rank ncm_sync_bit ncm_clock_gate ncm_sram_256x32)
 # Modules that only the grade has
 added=(ncm_late_select)
+# Release 3.0's functional changes, written into the reference
+mends=tests/equiv/sched/release_3_0_mends.patch
 macro=scripts/mutant_proof/history_free.v
 marker=scripts/mutant_proof/start_marker.v
 gate=tests/unit/models/sky130_fd_sc_hd__sdlclkp_1.sv
 
 # Check the tools and the reference commit
-for tool in git yosys sby yosys-smtbmc yices-smt2 python3; do
+for tool in git patch yosys sby yosys-smtbmc yices-smt2 python3; do
   command -v "$tool" > /dev/null || not_proved "$tool is not installed"
 done
 git rev-parse --verify --quiet "$reference^{commit}" > /dev/null || not_proved "commit $reference is not in this repository"
-for file in "$macro" "$marker" "$gate"; do
+for file in "$mends" "$macro" "$marker" "$gate"; do
   [[ -f $file ]] || not_proved "$file is missing"
 done
 
@@ -65,10 +67,15 @@ mkdir -p "$out/ref" "$out/new"
 out=$(cd "$out" && pwd)
 
 # Take the reference unit and rename its modules, so that both copies can be read together
-say "reference: release 2.0 ($reference), modules renamed with the suffix _ref"
+say "reference: release 2.0 ($reference) with the changes of $mends, modules renamed with the suffix _ref"
 rename=$(IFS='|'; echo "${units[*]}")
 for unit in "${units[@]}"; do
   git show "$reference:rtl/$unit.sv" > "$out/ref/$unit.orig" 2> /dev/null || not_proved "rtl/$unit.sv is not in $reference"
+  if [[ $unit == ncm_sched ]]; then
+    patch --quiet --output="$out/ref/$unit.mended" "$out/ref/$unit.orig" "$mends" > "$out/ref/patch.log" 2>&1 \
+      || not_proved "$mends does not apply to release 2.0, see $out/ref/patch.log"
+    mv "$out/ref/$unit.mended" "$out/ref/$unit.orig"
+  fi
   sed -E "s/\\b($rename)\\b/\\1_ref/g" "$out/ref/$unit.orig" > "$out/ref/${unit}_ref.sv"
   rm "$out/ref/$unit.orig"
 done
