@@ -20,8 +20,10 @@ case "${1:-}" in
     ;;
 esac
 
-# UNIT_OUT can name another output folder
+# UNIT_OUT can name another output folder, and RTL_DIR another RTL folder
 out=${UNIT_OUT:-build/unit}
+rtl=${RTL_DIR:-rtl}
+echo "RTL from $rtl"
 mkdir -p "$out/cases"
 passed=0
 failed=0
@@ -78,7 +80,7 @@ models=tests/unit/models
 
 # Capture buffer
 if build capture $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv \
-    $models/sky130_sram_2kbyte_1rw1r_32x512_8.sv rtl/ncm_clock_gate.sv rtl/ncm_sram_512x32.sv rtl/ncm_capture.sv \
+    $models/sky130_sram_2kbyte_1rw1r_32x512_8.sv $rtl/ncm_clock_gate.sv $rtl/ncm_sram_512x32.sv $rtl/ncm_capture.sv \
     tests/unit/tb_capture.sv; then
   echo "running capture"
   simulate capture "$out/capture.log"
@@ -89,8 +91,8 @@ fi
 # Decoder soft buffer and layer-1 stream
 if build decoder $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv \
     $models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-    rtl/ncm_clock_gate.sv rtl/ncm_sram_1024x8.sv rtl/ncm_sram_256x32.sv rtl/ncm_decoder_acs.sv \
-    rtl/ncm_late_select.sv rtl/ncm_decoder_l1.sv rtl/ncm_decoder.sv tests/unit/tb_decoder.sv; then
+    $rtl/ncm_clock_gate.sv $rtl/ncm_sram_1024x8.sv $rtl/ncm_sram_256x32.sv $rtl/ncm_decoder_acs.sv \
+    $rtl/ncm_late_select.sv $rtl/ncm_decoder_l1.sv $rtl/ncm_decoder.sv tests/unit/tb_decoder.sv; then
   echo "running decoder"
   simulate decoder "$out/decoder.log"
 else
@@ -99,7 +101,7 @@ fi
 
 # Decoder add-compare-select against the compare rule
 # ACS_RTL can name a copy of ncm_decoder_acs.sv to test instead, such as a mutant.
-if build decoder_acs "${ACS_RTL:-rtl/ncm_decoder_acs.sv}" tests/unit/tb_decoder_acs.sv; then
+if build decoder_acs "${ACS_RTL:-$rtl/ncm_decoder_acs.sv}" tests/unit/tb_decoder_acs.sv; then
   echo "running decoder_acs"
   simulate decoder_acs "$out/decoder_acs.log"
 else
@@ -109,18 +111,35 @@ fi
 # Scheduler job fields against responders of the other units
 # SCHED_RTL can name a copy of ncm_sched.sv to test instead, such as a mutant.
 if build sched $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-    rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv rtl/ncm_sram_256x32.sv rtl/ncm_sched_divide.sv rtl/ncm_sched_rank.sv rtl/ncm_late_select.sv \
-    "${SCHED_RTL:-rtl/ncm_sched.sv}" tests/unit/tb_sched.sv; then
+    $rtl/ncm_clock_gate.sv $rtl/ncm_sync_bit.sv $rtl/ncm_sram_256x32.sv $rtl/ncm_sched_divide.sv $rtl/ncm_sched_rank.sv $rtl/ncm_late_select.sv \
+    "${SCHED_RTL:-$rtl/ncm_sched.sv}" tests/unit/tb_sched.sv; then
   echo "running sched"
   simulate sched "$out/sched.log"
 else
   record sched fail "build failed, see $out/sched/build.log"
 fi
 
+# Scheduler behind the AHB slave at resets and list writes
+# SCHED_RTL applies here as well.
+sched_ahb_cases="hreset_bcch pass_write entry_launch stale_message failure_irq core_reset_bcch"
+if build sched_ahb $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+    $rtl/ncm_clock_gate.sv $rtl/ncm_sync_bit.sv $rtl/ncm_reset_sync.sv $rtl/ncm_sram_256x32.sv $rtl/ncm_sched_divide.sv \
+    $rtl/ncm_sched_rank.sv $rtl/ncm_late_select.sv $rtl/ncm_decoder_l1.sv $rtl/ncm_ahb.sv "${SCHED_RTL:-$rtl/ncm_sched.sv}" \
+    tests/unit/tb_sched_ahb.sv; then
+  for name in $sched_ahb_cases; do
+    echo "running sched_ahb, case $name"
+    simulate sched_ahb "$out/sched_ahb_$name.log" "+case=$name"
+  done
+else
+  for name in $sched_ahb_cases; do
+    record "sched_ahb_$name" fail "build failed, see $out/sched_ahb/build.log"
+  done
+fi
+
 # RXLEV at several rf_clk phases
 phases="0 2900 5800 8700 11600"
-if build rxlev $models/sky130_fd_sc_hd__sdlclkp_1.sv rtl/ncm_clock_gate.sv rtl/ncm_sync_bit.sv \
-    rtl/ncm_reset_sync.sv rtl/ncm_rxlev_fifo.sv rtl/ncm_rxlev_power.sv rtl/ncm_rxlev_dwell_enable.sv rtl/ncm_rxlev.sv tests/unit/tb_rxlev.sv; then
+if build rxlev $models/sky130_fd_sc_hd__sdlclkp_1.sv $rtl/ncm_clock_gate.sv $rtl/ncm_sync_bit.sv \
+    $rtl/ncm_reset_sync.sv $rtl/ncm_rxlev_fifo.sv $rtl/ncm_rxlev_power.sv $rtl/ncm_rxlev_dwell_enable.sv $rtl/ncm_rxlev.sv tests/unit/tb_rxlev.sv; then
   for phase in $phases; do
     echo "running rxlev, rf_clk phase $phase ps"
     simulate rxlev "$out/rxlev_phase_$phase.log" "+phase_ps=$phase"
