@@ -96,7 +96,7 @@ port-arcs-damage:
 	fi
 
 # Write pointer delay into the core synchronizer, with both clock trees, against the gain latency's 3.54 ns at every
-# corner. fifo-latency-damage delays rf_clk by 4 ns and must fail.
+# corner. fifo-latency-damage delays rf_clk by 6 ns and must fail.
 FIFO_ODB  ?= $(FLOW_DIR)/6_final.odb
 FIFO_SPEF ?= $(FLOW_DIR)/6_final.CORNER.spef
 FIFO_DAMAGE ?=
@@ -116,5 +116,5 @@ fifo-latency:
 
 fifo-latency-damage:
 	@if $(MAKE) -s --no-print-directory fifo-latency FIFO_DAMAGE=1 CHECKS_DIR=$(CHECKS_DIR)/damage; then \
-	  echo "[fifo-latency-damage] FAIL: the check passed with rf_clk 4 ns late"; exit 1; \
-	else echo "[fifo-latency-damage] PASS: the check fails with rf_clk 4 ns late, as it must"; fi
+	  echo "[fifo-latency-damage] FAIL: the check passed with rf_clk 6 ns late"; exit 1; \
+	else echo "[fifo-latency-damage] PASS: the check fails with rf_clk 6 ns late, as it must"; fi

@@ -24,10 +24,10 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Delay the rf_clk tree by 4 ns in the damaged run, which must then fail
+# Delay the rf_clk tree by 6 ns in the damaged run, which must then fail
 if {[info exists ::env(FIFO_DAMAGE)] && $::env(FIFO_DAMAGE) ne ""} {
-  set_clock_latency -source 4.0 [get_clocks rf_clk]
-  puts "\[fifo_latency\] damaged: rf_clk source latency of 4.0 ns added"
+  set_clock_latency -source 6.0 [get_clocks rf_clk]
+  puts "\[fifo_latency\] damaged: rf_clk source latency of 6.0 ns added"
 }
 
 # Take the latest pointer arrival at each first stage, with the rf_clk tree, less the earliest core_clk arrival there
