@@ -127,9 +127,9 @@ eco: detail_route
 
 # A second round of the same repair on the first round's extraction, for the nets that its routes made too long
 eco2: eco
-	@$(STAGE) eco2 $(FLOW_DIR)/5_4_eco.odb flow/load.tcl flow/eco.tcl flow/clock_slew.tcl flow/trunk_check.tcl flow/npc_pairs.txt \
-	  $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.slow.spef $(FLOW_DIR)/5_3_eco.fast.spef $(FUNC_SDC) \
-	  -- env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco2 $(FLOW_DIR)/5_4_eco.odb flow/load.tcl flow/eco2.tcl flow/eco.tcl flow/clock_slew.tcl flow/trunk_check.tcl \
+	  flow/npc_pairs.txt $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.slow.spef $(FLOW_DIR)/5_3_eco.fast.spef $(FUNC_SDC) \
+	  -- env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco2.tcl
 	@grep -E '^\[eco\]' $(FLOW_DIR)/5_4_eco.log
 
 # Route again the clock tree nets that the routes left over the clock layer check's allowance on met1 and met2
