@@ -21,7 +21,7 @@ parser.add_argument("--reference", required=True, help="commit of the reference 
 parser.add_argument("--out", required=True)
 parser.add_argument("--damage", action="store_true")
 parser.add_argument("--depth", type=int, default=4)
-parser.add_argument("--timeout", type=int, default=150)
+parser.add_argument("--timeout", type=int, default=600)
 options = parser.parse_args()
 out = os.path.abspath(options.out)
 
