@@ -360,3 +360,23 @@ reached. Each row links to its record.
      - 0
      - \-
      - \-
+   * - ``36_machine_rerun.rst``
+     - run 35's build on a new build machine, through global routing (stopped)
+     - 8
+     - 51,589
+     - -0.31 (global route)
+     - -0.54
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``37_mended_grade.rst``
+     - the grade with the scheduler's and the AHB slave's mends, routed and signed off
+     - 8
+     - 51,725
+     - +0.091 (extracted)
+     - 0.0
+     - +0.093 (ff)
+     - 0
+     - 0
+     - 554,501
