@@ -376,9 +376,9 @@ computed from it.
 
 The following was not run or checked when these notes were written:
 
-* Release 3.0's database (run 37) has passed sign-off, but its clean
-  rebuild and its release run had not ended. The README gives its state,
-  and the record of release 2.0's sign-off is runs 22 and 23.
+* Release 3.0 is signed off on run 37's database (release run 39). The
+  sign-off of its clean rebuild (run 38) had not ended. The README gives
+  its state, and the record of release 2.0's sign-off is runs 22 and 23.
 * A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraints and
   is not timed. Only the shift mode is.
 * There is no timing model of the shift mode. In the functional models the

@@ -380,3 +380,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 554,501
+   * - ``39_release_run.rst``
+     - release run on run 37's database: SIGNOFF PASS, 31 checks
+     - 8
+     - 51,725
+     - +0.091 (extracted)
+     - 0.0
+     - +0.093 (ff)
+     - 0
+     - 0
+     - 554,501
