@@ -390,3 +390,13 @@ reached. Each row links to its record.
      - 0
      - 0
      - 554,501
+   * - ``38_clean_rebuild.rst``
+     - clean checkout, make flow and make signoff (signoff not ended)
+     - 8
+     - 51,725
+     - +0.091 (same database as run 37)
+     - 0.0
+     - +0.093 (ff)
+     - 0
+     - \-
+     - 554,501
