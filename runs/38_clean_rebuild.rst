@@ -22,3 +22,22 @@ the FIFO reset test, the gate tests and their broken run. ``signoff run``
 had passed 27 checks with none failing and was still in DRC, and the
 equivalence proofs and the 75 MHz testbench had not run yet. The run's
 verdict is therefore not recorded here.
+
+Result
+------
+
+The run ended at 00:38 with ``signoff run`` at ``SIGNOFF PASS ncm: 30
+passed; not applicable: lock, frozen, levels, faults`` after 3,151 s (the
+lock check has no reference outside the project's own folder). Every own
+check passed, but ``make equiv`` failed, so ``make signoff`` as a whole
+failed::
+
+   [equiv decoder] NOT PROVED: time-out after 170 s
+   [equiv sync] NOT PROVED: dprove did not end within 170 s
+
+Both proofs ran beside ``signoff run -j 10``, as RXLEV's had timed out
+beside two flows earlier in the session, and both proved in the
+session's first ``make equiv`` on the same RTL. Their time-outs are now
+600 s, as RXLEV's is, but no run has shown them passing at that limit under
+``make signoff``, and the 75 MHz testbench and the damaged proofs of this
+run had not ended when this was written.

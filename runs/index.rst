@@ -391,7 +391,7 @@ reached. Each row links to its record.
      - 0
      - 554,501
    * - ``38_clean_rebuild.rst``
-     - clean checkout, make flow and make signoff (signoff not ended)
+     - clean checkout, make flow and make signoff (signoff PASS; make equiv timed out)
      - 8
      - 51,725
      - +0.091 (same database as run 37)

@@ -87,7 +87,7 @@ cat > "$out/decoder.sby" <<SBY
 [options]
 mode prove
 multiclock on
-timeout 170
+timeout 600
 
 [engines]
 abc pdr
@@ -142,5 +142,5 @@ if [[ $status == 2 ]] && grep -q "DONE (FAIL, rc=2)" "$out/sby.log"; then
   echo "$tag FAIL: counterexample, $(python3 $here/differ.py "$trace" 2>&1), trace $trace"
   exit 1
 fi
-grep -q "TIMEOUT" "$out/sby.log" && not_proved "time-out after 170 s"
+grep -q "TIMEOUT" "$out/sby.log" && not_proved "time-out after 600 s"
 not_proved "sby ended with status $status ($(grep -m1 -o 'DONE (.*' "$out/sby.log" || echo 'no DONE line')), see $out/sby.log"

@@ -23,7 +23,7 @@ parser.add_argument("--observe", action="append", default=[],
 parser.add_argument("--anchor", default="", help="line of the reference after which observed wires are added")
 parser.add_argument("--damage", nargs=3, metavar=("FILE", "OLD", "NEW"), help="edit of the new RTL that must fail")
 parser.add_argument("--latches", type=int, required=True, help="clock gate latches in the unit")
-parser.add_argument("--timeout", type=int, default=170)
+parser.add_argument("--timeout", type=int, default=600)
 parser.add_argument("--out", required=True)
 options = parser.parse_args()
 tag = f"[equiv {options.unit}]"
