@@ -35,6 +35,7 @@ failed::
 Both proofs ran beside ``signoff run -j 10``, as RXLEV's had timed out
 beside two flows earlier in the session, and both proved in the
 session's first ``make equiv`` on the same RTL. Their time-outs are now
-600 s, as RXLEV's is, but no run has shown them passing at that limit under
-``make signoff``, and the 75 MHz testbench and the damaged proofs of this
-run had not ended when this was written.
+600 s, as RXLEV's is. ``make equiv`` at commit 53ca869 on an otherwise idle
+machine then proved all six units (``[equiv] PASS``), but no ``make
+signoff`` has run at that limit, and the 75 MHz testbench and the damaged
+proofs of run 38 had not ended when this was written.
