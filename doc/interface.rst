@@ -549,7 +549,8 @@ unless the core is reset. A decoder result whose job becomes stale before its
 header is offered is dropped. One whose header is already offered still goes
 out, and you can recognize it by its BA index and ARFCN, which no longer
 match the list. It sets neither IRQ_STATUS[1] nor IRQ_STATUS[2] and leaves
-SCH_RESULT unchanged.
+SCH_RESULT unchanged. A type-4 report whose reconfirmation becomes stale while
+it waits also goes out and sets no IRQ_STATUS bit.
 
 A message is a header word followed by N words, and ``l1_last`` is high on its
 last word. Words of two messages do not interleave. When a decoder result and

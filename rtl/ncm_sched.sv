@@ -584,7 +584,8 @@ module ncm_sched (
     endcase
   end
 
-  assign reconf_done = reconf_sch_done | (failure_waiting & rep_sent);
+  // A failure report made stale while it waits still goes out, but raises no event
+  assign reconf_done = reconf_sch_done | (failure_waiting & rep_sent & ~work_stale);
 
   // Decide what IDLE starts, in priority order
   logic reconf_drop;
@@ -779,8 +780,8 @@ module ncm_sched (
       eq_start   <= 1'b0;
       dec_start  <= 1'b0;
 
-      // Track staleness while work runs
-      if (state != IDLE) begin
+      // Track staleness while work runs, and while a failure report waits on layer 1 after FAILURE_REPORT
+      if ((state != IDLE) | failure_waiting) begin
         stale <= work_stale;
       end
 

@@ -121,7 +121,7 @@ fi
 
 # Scheduler behind the AHB slave at resets and list writes
 # SCHED_RTL applies here as well.
-sched_ahb_cases="hreset_bcch pass_write entry_launch stale_message failure_irq core_reset_bcch"
+sched_ahb_cases="hreset_bcch pass_write entry_launch stale_message failure_irq core_reset_bcch stale_failure"
 if build sched_ahb $models/sky130_fd_sc_hd__sdlclkp_1.sv $models/sram_model.sv $models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
     $rtl/ncm_clock_gate.sv $rtl/ncm_sync_bit.sv $rtl/ncm_reset_sync.sv $rtl/ncm_sram_256x32.sv $rtl/ncm_sched_divide.sv \
     $rtl/ncm_sched_rank.sv $rtl/ncm_late_select.sv $rtl/ncm_decoder_l1.sv $rtl/ncm_ahb.sv "${SCHED_RTL:-$rtl/ncm_sched.sv}" \

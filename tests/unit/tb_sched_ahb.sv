@@ -1247,6 +1247,118 @@ module tb_sched_ahb;
     end
   endtask
 
+  // Case stale_failure: a type-4 report whose reconfirmation becomes stale while it waits
+  // l1_ready falls three cycles before the search ends and stays low until 600 cycles after the type-4 header is
+  // offered. 70 cycles after the offer, the report's entry is written with its own carrier, BA_COUNT drops the entry
+  // and is set back to 3, BA_COUNT is set to 0, or hresetn is pulsed and the setup written again; the fifth report
+  // is left alone. Each report must go out unchanged. A stale one must set no IRQ_STATUS bit (IRQ_STATUS[1] and
+  // l1_irq stay low until 40 cycles after its word moved); the one left alone sets IRQ_STATUS[1] 4 or 5 cycles after
+  // its word moved.
+  int irq_rise = -1;
+  logic irq_bit_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    // Seen high at this edge, the bit was set at the one before
+    if (u_ahb.irq_status[1] && !irq_bit_last) irq_rise = cycle - 1;
+    irq_bit_last <= u_ahb.irq_status[1];
+  end
+
+  task automatic run_stale_failure();
+    string actions [5] = '{"entry written", "BA_COUNT drop", "list emptied", "hresetn", "left alone"};
+    int sync_at;
+    int offered;
+    int found;
+    int mark;
+    int entry;
+    int delay;
+    logic [31:0] header;
+    logic [31:0] word;
+    bit irq_seen;
+
+    power_up(32'd3);
+    sync_outcome = 1;
+    for (int way = 0; way < 5; way++) begin
+      mark = tunes.size();
+      wait_tune(mark, 1, -1, 20000, found);
+      if (found < 0) begin
+        fail("no reconfirmation");
+        return;
+      end
+      wait_signal_sync_start(2000, sync_at);
+      wait_cycle(sync_at + SYNC_CYCLES - 3);
+      l1_ready = 1'b0;
+      wait_offer(4, 200, offered);
+      if (offered < 0) begin
+        fail("no type-4 header");
+        l1_ready = 1'b1;
+        return;
+      end
+      header = offered_header;
+      entry = int'(header[20:16]);
+      // A smaller BA_COUNT cannot drop entry 0: let this report go and take the next
+      if (way == 1 && entry == 0) begin
+        wait_cycle(offered + 600);
+        l1_ready = 1'b1;
+        wait_offered(offered, 50, found);
+        idle(40);
+        ahb_write(IRQ_STATUS, 32'hF);
+        way--;
+        continue;
+      end
+      ahb_write(IRQ_STATUS, 32'hF);
+      ahb_read(IRQ_STATUS, word);
+      if (word != 32'd0) fail($sformatf("IRQ_STATUS reads %h after it was cleared", word));
+      wait_cycle(offered + 70);
+      case (way)
+        0: ahb_write(entry_address(entry), {22'd0, list_carrier(entry)});
+        1: begin
+          ahb_write(BA_COUNT, 32'(entry));
+          ahb_write(BA_COUNT, 32'd3);
+        end
+        2: ahb_write(BA_COUNT, 32'd0);
+        3: begin
+          ahb_reset_at(cycle);
+          setup_list(32'd3, 1'b1);
+        end
+        default: begin
+        end
+      endcase
+      if (cycle >= offered + 600) fail($sformatf("%s: the action ended after the word was meant to move", actions[way]));
+      wait_cycle(offered + 600);
+      irq_rise = -1;
+      l1_ready = 1'b1;
+      wait_offered(offered, 50, found);
+      if (found < 0) begin
+        fail($sformatf("%s: the type-4 report offered in cycle %0d did not complete", actions[way], offered));
+        return;
+      end
+      if (messages[found].header != header) fail($sformatf("%s: the report went out as %h, offered as %h", actions[way],
+                                                           messages[found].header, header));
+      irq_seen = 1'b0;
+      while (cycle < messages[found].moved + 40) begin
+        core_step();
+        if (l1_irq && way == 3) irq_seen = 1'b1;
+      end
+      ahb_read(IRQ_STATUS, word);
+      $display("%s: report %h offered in cycle %0d, moved in cycle %0d, IRQ_STATUS %h, IRQ_STATUS[1] rose %0d cycles after the move",
+               actions[way], header, offered, messages[found].moved, word,
+               irq_rise < 0 ? -1 : irq_rise - messages[found].moved);
+      if (way < 4) begin
+        if (word != 32'd0) fail($sformatf("%s: IRQ_STATUS reads %h after the stale report moved", actions[way], word));
+        if (irq_seen) fail($sformatf("%s: l1_irq rose after the stale report moved", actions[way]));
+      end else begin
+        if (word[1] == $test$plusargs("break")) fail($sformatf("%s: IRQ_STATUS reads %h after the report moved", actions[way], word));
+        if (irq_rise - messages[found].moved != 4 && irq_rise - messages[found].moved != 5) begin
+          fail($sformatf("%s: IRQ_STATUS[1] rose %0d cycles after the move, not 4 or 5", actions[way],
+                         irq_rise - messages[found].moved));
+        end
+      end
+      if (way == 2) ahb_write(BA_COUNT, 32'd3);
+      ahb_write(IRQ_STATUS, 32'hF);
+    end
+    sync_outcome = 0;
+  endtask
+
   // Case core_reset_bcch: BCCH_CMD written while the core is in reset
   // core_rst_n is low for 200 ns from 1 ns after an hclk edge. The transfer's address phase is swept over the hclk
   // edges from the third after the fall, when the slave has seen the reset, to the fifth after the release. A STATUS
@@ -1349,7 +1461,7 @@ module tb_sched_ahb;
     if (!$value$plusargs("case=%s", name)) name = "none";
     if ($test$plusargs("break")) $display("break: one expected value of %s changed", name);
     if (name != "hreset_bcch" && name != "pass_write" && name != "entry_launch" && name != "stale_message" &&
-        name != "failure_irq" && name != "core_reset_bcch") begin
+        name != "failure_irq" && name != "core_reset_bcch" && name != "stale_failure") begin
       fail($sformatf("unknown case %s", name));
       finish_case();
     end
@@ -1382,6 +1494,11 @@ module tb_sched_ahb;
 
   initial if (chosen("core_reset_bcch")) begin
     run_core_reset_bcch();
+    finish_case();
+  end
+
+  initial if (chosen("stale_failure")) begin
+    run_stale_failure();
     finish_case();
   end
 
