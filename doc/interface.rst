@@ -767,12 +767,15 @@ chains that each reset must clear.
        side is one taken after the release. Release 1.1 needs
        ``core_rst_n`` low until 160 ns after rf_clk restarts.
    * - ``core_rst_n`` asserted during an AHB transfer to a core-side register
+       or a write to BCCH_CMD
      - A read returns the old value or the reset value, and once the slave
-       has seen the reset, a new transfer gets ERROR. Transfers to hclk
-       registers go on normally.
+       has seen the reset, a new transfer gets ERROR. A BCCH command written
+       before then is lost with the core. Other transfers to hclk registers
+       go on normally.
    * - AHB transfer in the first hclk cycles after ``core_rst_n`` rises
-     - A core-side register answers ERROR until the slave has seen the
-       release, two hclk edges after it, and then its reset value.
+     - A core-side register, and a write to BCCH_CMD, answers ERROR until the
+       slave has seen the release, two hclk edges after it, and then its
+       reset value.
    * - ``hresetn`` asserted during an AHB transfer
      - The transfer is abandoned. A write whose data phase has not ended has
        no effect, and the slave shows ``hreadyout`` high and OKAY while in
