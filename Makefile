@@ -104,7 +104,8 @@ cts: place
 
 # Routing stages
 global_route: cts
-	@$(STAGE) global_route $(FLOW_DIR)/5_1_global_route.odb flow/load.tcl flow/global_route.tcl flow/trunk_check.tcl $(FLOW_DIR)/4_cts.odb \
+	@$(STAGE) global_route $(FLOW_DIR)/5_1_global_route.odb flow/load.tcl flow/global_route.tcl flow/trunk_check.tcl \
+	  flow/trunk_guides.tcl $(FLOW_DIR)/4_cts.odb \
 	  $(FUNC_SDC) -- $(OPENROAD) flow/global_route.tcl
 	@grep -E '^Total +[0-9]|^worst slack|^tns' $(FLOW_DIR)/5_1_global_route.log | sed 's/^/[global_route] /'
 

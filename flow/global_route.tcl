@@ -56,5 +56,15 @@ save_stage 5_1_global_route
 write_guides $flow_dir/5_1_global_route.guide
 
 # Keep the trunk on its clock layers
+# A trunk or pin net over the final allowance (TRUNK_LOW_LAYER_MAX) gets its met1 and met2 guide runs moved up, and the
+# detailed-route and clock reroute stages judge its wires; every other trunk net must keep the global route's allowance.
 source flow/trunk_check.tcl
-check_trunk_layers -global_route $::env(TRUNK_LOW_LAYER_GRT)
+source flow/trunk_guides.tcl
+set lifted [trunk_nets_over $::env(TRUNK_LOW_LAYER_MAX)]
+if {[llength $lifted]} {
+  set gcell [expr {round(6.9 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  dict for {name runs} [lift_trunk_guides $flow_dir/5_1_global_route.guide $lifted $gcell] {
+    puts "\[trunk guides\] $name: $runs guide runs moved up to met3 and met4"
+  }
+}
+check_trunk_layers -global_route $::env(TRUNK_LOW_LAYER_GRT) $lifted

@@ -52,7 +52,8 @@ proc trunk_net_verdict {name low pins limit} {
 # Stop when a trunk, tap or clock pin net runs on met1 or met2 beyond its pin access, given in um per pin
 # Antenna repair reroutes a net without its clock layers, and 1.2 mm of met1 and met2 on the first trunk net of
 # release 1.0 (33 um per pin) added 0.6 ns at ss.
-proc check_trunk_layers {source limit} {
+# Nets named in skip have had their guides moved up and are only reported.
+proc check_trunk_layers {source limit {skip {}}} {
   set failures {}
   foreach pattern {core_clk_pin_net core_clk_trunk_*_net core_clk_tap_*_net hclk_pin_net rf_clk_pin_net} {
     set nets [get_nets -quiet $pattern]
@@ -64,6 +65,10 @@ proc check_trunk_layers {source limit} {
       with_output_to_variable text [list report_wire_length -net $name $source -verbose]
       set low [trunk_low_layer_length $name $text]
       set failure [trunk_net_verdict $name $low [llength [get_pins -of_objects $net]] $limit]
+      if {$name in $skip} {
+        puts "trunk net $name: guides moved up, judged after detailed routing"
+        continue
+      }
       if {$failure ne ""} {
         lappend failures $failure
       }
