@@ -10,9 +10,9 @@ MUTANT_SBY  = scripts/mutant_proof/rxlev_mutant.sby scripts/mutant_proof/divide_
 
 # Each mutant that signoff leaves as a survivor must be proved equal wherever the design reads what it changes, a
 # cover must show the change in a reachable state, and the same proof must fail on a load mutant that does change
-# the function. Signoff numbers the windows_left mutant 93 in releases 1.x, 94 in release 2.0 and 96 in release 3.0,
-# the steps_left mutant 7 in release 2.0 and 10 in release 3.0, and the read_left mutant 103 in release 2.0 and 104
-# in release 3.0.
+# the function. Signoff numbers the windows_left mutant 93 in releases 1.x, 94 in release 2.0 and 97 in release 3.0
+# (96 before the stale type-4 report's mend), the steps_left mutant 7 in release 2.0 and 10 in release 3.0, and the
+# read_left mutant 103 in release 2.0 and 105 in release 3.0 (104 before that mend).
 # SBY exits 0 on PASS and 2 on FAIL; a time-out, an unknown induction or an error is never accepted.
 mutant-proof:
 	@mkdir -p $(MUTANT_DIR)
@@ -36,11 +36,11 @@ mutant-proof:
 	  code=$$?; \
 	  grep -E 'summary: +(failed|reached|successful)|DONE' $(MUTANT_DIR)/$${group}_$$task.log | sed 's/^SBY *[0-9:]* */  /'; \
 	  case $$run:$$code in \
-	    rxlev:hold_prove:0) echo "[mutant-proof] the windows_left mutant (93 in releases 1.x, 94 in release 2.0, 96 in release 3.0) proved equal at the ports of ncm_rxlev" ;; \
+	    rxlev:hold_prove:0) echo "[mutant-proof] the windows_left mutant (93 in releases 1.x, 94 in release 2.0, 97 in release 3.0) proved equal at the ports of ncm_rxlev" ;; \
 	    rxlev:hold_cover:0) echo "[mutant-proof] the window count differs in a reachable state, so the proof is not vacuous" ;; \
 	    divide:hold_prove:0) echo "[mutant-proof] the steps_left mutant (7 in release 2.0, 10 in release 3.0) proved equal in every cycle that ncm_sched reads the divider" ;; \
 	    divide:hold_cover:0) echo "[mutant-proof] the step count differs and a later division is read in one trace, so the proof is not vacuous" ;; \
-	    read:hold_prove:0) echo "[mutant-proof] the read_left mutant (103 in release 2.0, 104 in release 3.0) proved equal at rd_req of ncm_sync, with the count held or clocked in reset" ;; \
+	    read:hold_prove:0) echo "[mutant-proof] the read_left mutant (103 in release 2.0, 105 in release 3.0) proved equal at rd_req of ncm_sync, with the count held or clocked in reset" ;; \
 	    read:hold_cover:0) echo "[mutant-proof] the read count differs and a later read is granted in one trace, so the proof is not vacuous" ;; \
 	    *:load_prove:2) echo "[mutant-proof] $$group load mutant fails, as it must" ;; \
 	    *) echo "[mutant-proof] $$group $$task ended with status $$code, not the expected result"; status=1 ;; \

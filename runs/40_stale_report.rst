@@ -1,0 +1,100 @@
+40: The stale type-4 report's mend, laid out from a clean checkout
+==================================================================
+
+This run lays out the scheduler's mend for a type-4 report whose
+reconfirmation becomes stale while it waits on the layer-1 stream (commit
+7dd651e). A fresh clone of the repository, with an empty build folder and
+an empty HOME, ran ``make signoff`` at the pinned four threads from commit
+f692e86 (the mend and the two document commits after it).
+
+The mend
+--------
+
+``reconf_done`` took its type-4 term as ``failure_waiting & rep_sent``,
+with no stale check, and after FAILURE_REPORT the scheduler waits in IDLE,
+where the stale flag was not updated. Now the flag also follows every term
+of the stale check while a failure report waits, and the type-4 term needs
+``~work_stale`` when the word moves. The same change stands in the
+scheduler proof's reference patch.
+
+- The new unit run ``sched_ahb_stale_failure`` holds a type-4 report at the
+  stream for 600 cycles and makes its reconfirmation stale 70 cycles after
+  the offer by an entry write with its own carrier, a smaller BA_COUNT, a
+  BA_COUNT of 0 or an ``hresetn`` pulse, and leaves a fifth report alone.
+  On the scheduler of commit cedaad1 the four stale cases fail::
+
+     ERROR cycle 1505: entry written: IRQ_STATUS reads 00000002 after the stale report moved
+     ERROR cycle 4313: BA_COUNT drop: IRQ_STATUS reads 00000002 after the stale report moved
+     ERROR cycle 5717: list emptied: IRQ_STATUS reads 00000002 after the stale report moved
+     ERROR cycle 7167: hresetn: IRQ_STATUS reads 00000002 after the stale report moved
+     ERROR cycle 7167: hresetn: l1_irq rose after the stale report moved
+
+  On the mend every report goes out unchanged, the stale ones leave
+  IRQ_STATUS at 0, and the report left alone sets IRQ_STATUS[1] 5 cycles
+  after its word moves. ``tests/unit/run.sh``: 17 passed, 0 failed;
+  ``--break``: 1 passed, 16 failed.
+- ``tests/equiv/sched/run.sh`` with the amended reference: PROVED (151 s).
+  ``make equiv`` proved all six units, and ``make equiv-damage``,
+  ``make bench-75mhz``, ``make mutant-proof``, ``make fifo-reset`` and
+  ``make gate-tests`` passed, in the main build folder before the layout.
+- ``signoff run --only function`` on the mend: design, coverage (97.61%
+  of lines, 94.87% of branches), bench (17 of 17), gatesim (24 of 24) and
+  mutants passed. The mutants are 93.3% of all and 85% of control logic
+  caught, with survivors 7, 10, 90, 97 and 105. Mutant 90 is new:
+  ``u_sched.failure_waiting stuck at 0``, under which no type-4 report sets
+  IRQ_STATUS[1]. The locked bench does not read IRQ_STATUS after a type-4
+  report; the scheduler's unit test does, and catches it::
+
+     sed 's/^      failure_waiting <= 1'"'"'b1;$/      failure_waiting <= 1'"'"'b0;/' rtl/ncm_sched.sv > build/mutant90/ncm_sched.sv
+     SCHED_RTL=build/mutant90/ncm_sched.sv UNIT_OUT=build/unit_mutant90 tests/unit/run.sh
+
+  gives 15 passed and 2 failed, ``sched_ahb_failure_irq`` ("IRQ_STATUS
+  reads 00000000 after the type-4 word moved") and
+  ``sched_ahb_stale_failure`` ("left alone: IRQ_STATUS reads 00000000
+  after the report moved"). The
+  windows_left and read_left survivors are numbered 97 and 105 now (96 and
+  104 before), and ``make mutant-proof`` proves them as before.
+
+Synthesis and clock stage
+-------------------------
+
+Synthesis gave a cell area of 429,690 um2 (run 37: 429,921). The clock
+stage met every goal::
+
+   [cts] core_clk   7398 sinks  insertion 3.279 to 3.726 ns, mean 3.459 ns, skew 0.447 ns
+   [cts] hclk        486 sinks  insertion 3.364 to 3.665 ns, mean 3.610 ns, skew 0.301 ns
+   [cts] rf_clk      112 sinks  insertion 1.407 to 1.422 ns, mean 1.415 ns, skew 0.015 ns
+   [cts] crossing  core_clk 3.579 ns, hclk 3.580 ns at 765 and 118 registers, offset -0.002 ns, 6 delay cells
+   [cts] clock tree meets its goals
+
+with worst setup +0.28 ns and hold +0.10 ns at the end of the stage
+(run 37: +0.38 and +0.12).
+
+Global routing
+--------------
+
+Global routing ended without overflow (15.69% of the resources) at
+-0.28 ns and TNS -1.33 ns on its estimate (run 37: -0.30 and -11.76 ns),
+and then stopped on its trunk check::
+
+   Error: global_route.tcl, 60 trunk layer check at 40 um per pin: core_clk_pin_net has 821.10 um on met1 and met2, over 280.0 um
+
+The router had laid the core_clk pin net with 724.5 um of met2 and 96.6 um
+of met1 for 7 pins, most of it met2 runs up from the pin buffer at the
+die's edge (a bare global route of the clock stage's database gave the
+same). Run 37 had 315 um for 9 pins on the same net, which passed this
+stage and then went through detailed routing and both ECO rounds before
+the clock reroute stage laid it again at 34 um. Commit 67a67d1 moves such
+a net's met1 and met2 guide runs up two layers in the guide file right
+after global routing, as the clock reroute stage does on routed nets, so
+that the ECO rounds time the tree as it ends. On this run's guide file the
+pin net's 13 runs moved up and none was left on met1 or met2
+(``tclsh flow/trunk_guides.tcl``), and a guide file with a line that
+cannot be read stops it. The clone was moved to commit 67a67d1 and
+``make signoff`` run again there: every stage before global routing stayed
+up to date by content, and global routing gave the same figures, with::
+
+   [trunk guides] core_clk_pin_net: 821.10 um of met1 and met2 for 7 pins, over 140.0 um
+   [trunk guides] core_clk_pin_net: 13 guide runs moved up to met3 and met4
+
+The run was in detailed routing when this was written.
