@@ -97,4 +97,40 @@ up to date by content, and global routing gave the same figures, with::
    [trunk guides] core_clk_pin_net: 821.10 um of met1 and met2 for 7 pins, over 140.0 um
    [trunk guides] core_clk_pin_net: 13 guide runs moved up to met3 and met4
 
-The run was in detailed routing when this was written.
+Detailed routing and the ECO rounds
+-----------------------------------
+
+Detailed routing took 116 minutes (6,968 s) and ended with 0 violations.
+Its trunk report gave the core_clk pin net 24.14 um of met1 and met2 for 7
+pins (allowance 140 um), so the lifted guides were followed.
+
+The first ECO round read the routed extraction at -0.28 ns with 36 slew and
+5 capacitance misses, repaired those (29 cells resized, 10 buffers) and
+then setup (16 cells resized, 3 pin swaps; +0.109 ns on that extraction),
+with one hold buffer. Its incremental routing stopped once on wires that it
+could not access and was run again, and one antenna round of 2 nets
+followed. The stage took 74 minutes and ended at -0.01 ns, TNS -0.01 ns,
+hold +0.07 ns on its own extraction. The second round resized 4 cells for
+3 endpoints, retuned the hclk offset (-0.001 ns before, +0.024 ns after),
+needed no antenna round, and ended at +0.02 ns, hold +0.07 ns, in 28
+minutes. The clock reroute stage found no clock tree, trunk or pin net
+over its allowance and laid nothing again.
+
+The final database is ``6_final.odb`` with SHA-256
+944dee3196e933b3cc7bab033c77fd2b88a97f0c95d912770e5d4e2ded8dfbfb, at 50%
+utilization. The first flow took 3,832 s from synthesis to the stop in
+global routing, and the second 14,772 s (4 h 6 min) from global routing to
+the hand-off views. The hand-off LEF equals run 37's; the SDCs differ in their
+reference registers and comments, and the timing models in their figures.
+The views were committed from this build (commit 1153e36), and
+``runs/40_layout.png`` is its ``make image``.
+
+Sign-off
+--------
+
+The clone's first ``make signoff`` (at commit 67a67d1) was stopped as soon
+as its flow step had ended, since the committed views were still run 37's
+and the rebuilt check compares them. The clone was moved to commit
+1153e36, whose changes after 67a67d1 are the views, this record, the
+README and a comment in ``scripts/mutants.mk``, and ``make signoff`` ran
+there: its flow step found every stage up to date in 18 s.
