@@ -313,7 +313,7 @@ must leave room for both.
 The specification (Power) limits the grade to 34.0 mW on the testbench's
 sustained workload at tt in the functional mode. That figure includes
 24 mW, the 3 mW allowance of each SRAM macro, which does not depend on the
-clock. Release 3.0 draws 31.86 mW on that workload (run 37). For
+clock. Release 3.0 draws 31.95 mW on that workload (run 40). For
 comparison, release 2.0 drew 30.99 mW on the same workload at 75 MHz (run 22), about 7.0 mW of it in the logic, the clock trees and the
 SRAMs' own Liberty share. The workload feeds one sample every 4 rf_clk
 cycles, 24 times the real rate, and the same breakdown estimates release
@@ -376,9 +376,12 @@ computed from it.
 
 The following was not run or checked when these notes were written:
 
-* Release 3.0 is signed off on run 37's database (release run 39). The
-  sign-off of its clean rebuild (run 38) had not ended. The README gives
-  its state, and the record of release 2.0's sign-off is runs 22 and 23.
+* Release 3.0 with the mend of a stale type-4 report is laid out (run 40),
+  and its ``make signoff`` passed every check but the record of figures
+  (the excepted endpoints moved from 437 to 413); no release run has been
+  made on it. Run 37's database, before that mend, was signed off by the
+  release run 39. The README gives the state, and the record of release
+  2.0's sign-off is runs 22 and 23.
 * A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraints and
   is not timed. Only the shift mode is.
 * There is no timing model of the shift mode. In the functional models the

@@ -400,3 +400,13 @@ reached. Each row links to its record.
      - 0
      - \-
      - 554,501
+   * - ``40_stale_report.rst``
+     - the stale type-4 report's mend from a clean checkout, routed; make signoff failed only on the record
+     - 8
+     - 51,857
+     - +0.022 (extracted)
+     - 0.0
+     - +0.073 (ff)
+     - 0
+     - 0
+     - 552,686
