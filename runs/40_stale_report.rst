@@ -163,9 +163,8 @@ gives core_clk 3.188 to 3.697 ns at ss with 0.509 ns of skew (run 37:
 at ss, tt and ff; hold buffers are 195 (0.36% of the standard-cell area);
 the write pointer's delay is -1.204, -0.744 and -0.479 ns against 3.54 ns,
 and 4.796 ns in the damaged run. ``make equiv-damage`` and ``make
-bench-75mhz`` of this ``make signoff`` had not ended when this was
-written; both passed on the same RTL in the main build folder before the
-layout.
+bench-75mhz`` (12 runs at 13.333 ns) passed too. ``make signoff`` ended at
+08:40 with exit 2, from the signoff run's record alone.
 
 A release run (``signoff run signoff/ncm.toml --release``) was started at
 commit 1153e36 beside it and stopped once the record's failure was known,
