@@ -169,5 +169,15 @@ bench-75mhz`` (12 runs at 13.333 ns) passed too. ``make signoff`` ended at
 A release run (``signoff run signoff/ncm.toml --release``) was started at
 commit 1153e36 beside it and stopped once the record's failure was known,
 since it fails on the same figure. ``signoff run signoff/ncm.toml
---record`` on the same database was started beside them, in a separate
-checkout of commit 1153e36.
+--record -j 3`` on the same database, started beside them in a separate
+checkout of commit 1153e36, was stopped unfinished after 93 minutes: every
+check up to the IR drop had passed, but its mutants had run 11 of about
+100 variants, which could not end within the session. So
+``runs/signoff.csv`` still holds run 37's figures. A second release run at
+commit fa5c275 (``-j 10``, alone on the machine) was started to show the
+release bars on this database; with the record not renewed, it must fail
+on the excepted endpoints.
+
+Still to do: ``signoff run signoff/ncm.toml --record`` on run 40's
+database, committed, then the release run and ``make signoff`` in a clean
+checkout at that commit.
