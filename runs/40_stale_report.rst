@@ -170,13 +170,18 @@ A release run (``signoff run signoff/ncm.toml --release``) was started at
 commit 1153e36 beside it and stopped once the record's failure was known,
 since it fails on the same figure. ``signoff run signoff/ncm.toml
 --record -j 3`` on the same database, started beside them in a separate
-checkout of commit 1153e36, was stopped unfinished after 93 minutes: every
+checkout of commit 1153e36, was stopped unfinished after 92 minutes: every
 check up to the IR drop had passed, but its mutants had run 11 of about
 100 variants, which could not end within the session. So
 ``runs/signoff.csv`` still holds run 37's figures. A second release run at
 commit fa5c275 (``-j 10``, alone on the machine) was started to show the
 release bars on this database; with the record not renewed, it must fail
-on the excepted endpoints.
+on the excepted endpoints. By 09:35 it had passed 27 checks (lock,
+rebuilt, design, size, structure, crossings, equiv, parasitics,
+electrical, slack, placement, corners, routing, bench, grid, antenna,
+coverage, constrained, clocks, exceptions, sdc, power, ir, macros,
+gatesim, mutants, lvs and rtl, with frozen not applicable), and drc,
+goals, record, levels and faults had not ended.
 
 Still to do: ``signoff run signoff/ncm.toml --record`` on run 40's
 database, committed, then the release run and ``make signoff`` in a clean
