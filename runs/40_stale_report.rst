@@ -176,7 +176,7 @@ check up to the IR drop had passed, but its mutants had run 11 of about
 ``runs/signoff.csv`` still holds run 37's figures. A second release run at
 commit fa5c275 (``-j 10``, alone on the machine) was started to show the
 release bars on this database; with the record not renewed, it must fail
-on the excepted endpoints. By 09:35 it had passed 27 checks (lock,
+on the excepted endpoints. By 09:35 it had passed 28 checks (lock,
 rebuilt, design, size, structure, crossings, equiv, parasitics,
 electrical, slack, placement, corners, routing, bench, grid, antenna,
 coverage, constrained, clocks, exceptions, sdc, power, ir, macros,
