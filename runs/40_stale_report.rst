@@ -147,10 +147,21 @@ other recorded figure lay within 2% of run 37's: setup +0.022 ns at ss
 ff (the ``seq_arfcn[1]`` output, run 37: +0.093), 31.946 mW (31.856),
 51,857 synthesized cells (51,717), 552,686 um2 of standard cells
 (554,501), 2,405,335 um of wire (2,414,117), 34,756 timed endpoints
-(34,768), 19 exceptions. The drop of excepted endpoints, which the
-netlist's change in the scheduler and synthesis's choices move, was read
-from the figure only; which exception lost the 24 endpoints was not
-traced. DRC found 0 markers, LVS was clean, IR drop 0.24%, clock-pin slew
+(34,768), 19 exceptions. The drop of excepted endpoints was traced
+afterwards in signoff's own exception reports (func mode, ss) of run 37
+and run 40: every exception covers the same endpoints in both but the
+core reset's bound and its hold cut (``constraints/func.sdc`` lines 74
+and 75), which cover 20 endpoints in run 37 and 8 in run 40. An OpenSTA
+session of each final netlist with the functional constraints
+(``report_checks -from [get_ports core_rst_n]``, one path per endpoint)
+lists the same eight endpoints in both, the D pins of the three clear
+synchronizers' first stages, the four RESET_B pins of the two reset
+synchronizers and an input of the test-mode reset gate, and in run 37
+twelve antenna diodes as well (``ANTENNA_2534`` to ``ANTENNA_2544`` and
+``ANTENNA_2785``), which its antenna repair had put on the buffered net
+that feeds two of those first stages and which the timer counts as
+endpoints. Run 40 has no diode on that net. So the 24 endpoints are those twelve diode pins under the two
+exceptions, and no timed register lost its bound. DRC found 0 markers, LVS was clean, IR drop 0.24%, clock-pin slew
 119.2 ps, and the mutants were as in the function run above.
 
 Of the own checks, ``checks_ncm`` (clock report, clock layers and their
@@ -183,6 +194,23 @@ coverage, constrained, clocks, exceptions, sdc, power, ir, macros,
 gatesim, mutants, lvs and rtl, with frozen not applicable), and drc,
 goals, record, levels and faults had not ended.
 
-Still to do: ``signoff run signoff/ncm.toml --record`` on run 40's
-database, committed, then the release run and ``make signoff`` in a clean
-checkout at that commit.
+That second release run ended unfinished when the session stopped, after
+its rtl check; no verdict was reached.
+
+The record
+----------
+
+``signoff run signoff/ncm.toml --record -j 12`` ran alone on the machine
+in the main checkout at commit cc6730d, on run 40's build (the same
+``6_final.odb``), from 10:17 to 11:14 (57 minutes). It ended with::
+
+   SIGNOFF PASS ncm: 30 passed; not applicable: frozen, levels, faults, record
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+and wrote run 40's figures into ``runs/signoff.csv``: setup +0.021952 ns,
+hold +0.073002 ns, 31.9459 mW, 51,857 synthesized cells, 552,686 um2 of
+standard cells, 2,405,335 um of wire, 34,756 timed endpoints and 413
+excepted endpoints; the other figures did not change. DRC took 3,417 s,
+the mutants 1,657 s (the same five survivors) and LVS 2,083 s. The
+release bars and a ``make signoff`` in a clean checkout against this record
+follow below.
