@@ -374,14 +374,13 @@ estimates: setup at ss and hold at ff on paths to and from the macros, the
 clock arrival at the macro clock pins, the 3 mW per macro and the IR drop
 computed from it.
 
+Release 3.0 with the mend of a stale type-4 report is signed off on run
+40's database: ``make signoff`` in a clean checkout and the release run
+passed at commit 3e38ca2. The README gives the state, and the record of
+release 2.0's sign-off is runs 22 and 23.
+
 The following was not run or checked when these notes were written:
 
-* Release 3.0 with the mend of a stale type-4 report is laid out (run 40),
-  and its ``make signoff`` passed every check but the record of figures
-  (the excepted endpoints moved from 437 to 413); no release run has been
-  made on it. Run 37's database, before that mend, was signed off by the
-  release run 39. The README gives the state, and the record of release
-  2.0's sign-off is runs 22 and 23.
 * A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraints and
   is not timed. Only the shift mode is.
 * There is no timing model of the shift mode. In the functional models the

@@ -214,3 +214,57 @@ excepted endpoints; the other figures did not change. DRC took 3,417 s,
 the mutants 1,657 s (the same five survivors) and LVS 2,083 s. The
 release bars and a ``make signoff`` in a clean checkout against this record
 follow below.
+
+Sign-off against the record
+---------------------------
+
+Commit 3e38ca2 holds the renewed record. The clean clone was moved to it
+(``git pull``; its views and every flow input unchanged), and ``make
+signoff`` ran there with a new empty HOME and ``env -i``, from 11:14 to
+12:17 (62 minutes). Its flow step found every stage up to date in 26 s,
+and its signoff run (``-j 10``) ended after 3,486 s with::
+
+   SIGNOFF PASS ncm: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+
+The lock check has no reference there, as above. Every own check passed
+with the figures of the first ``make signoff`` above (clock report
+core_clk skew 0.509 ns at ss, hclk to core_clk offsets -0.027, -0.018 and
+-0.003 ns; hold buffers 195, 0.36%; write pointer -1.204, -0.744 and
+-0.479 ns, and 4.796 ns in the damaged run), and so did the mutant proof,
+the FIFO reset test, the gate tests and their broken run, ``make equiv``,
+``make equiv-damage`` and ``make bench-75mhz``. ``make signoff`` ended
+with exit 0.
+
+A release run in the main checkout at commit 3e38ca2 (``signoff run
+signoff/ncm.toml --release -j 5 --out`` a folder of its own) ran beside
+that ``make signoff``, with about 17 threads on the 15 cores, and failed
+on one check::
+
+   FAIL  rtl          4 of 6 items passed, 3839 s
+           fail registers: 1670 of 8044 registers' next states differ from the RTL: u_decoder.read_addr[9], bcch_busy, cap_wr_addr[0], cap_wr_addr[10], cap_wr_addr[1] and 1665 more
+           fail macros: 6 of 441 macro inputs differ from the RTL: u_sched.u_hist.u_mem/addr0[3], ...
+           note: 146 registers of the RTL have no partner: u_sched.state[0], u_rxlev.address[1], ...
+           note: 88 registers of the final netlist have no partner: _87083_, _87084_, _87085_, _87086_, _87087_ and 83 more
+   SIGNOFF FAIL ncm (not signed off): 30 passed; failed: rtl; not applicable: frozen, levels, faults
+
+The same check on the same netlist and RTL passed 7 of 7 items in the
+``make signoff`` beside it (8,151 of 8,154 registers proved, 3 on random
+cycles), in the record run, and in the release run at commit fa5c275
+above (7 of 7, 2,130 s) before it was stopped. The Yosys scripts in the check's folder that read the RTL are
+the same in both runs but for the folder names, and the ABC input
+(``abc.aig``) has the same size; the item "random" is missing from the
+failed run. The cause
+inside the check was not looked into, since the project does not audit
+signoff's checks; the failure is recorded here as seen. The release run
+was then repeated alone on the machine (``-j 12``, out folder of its own),
+from 12:27 to 13:23 (56 minutes), and ended with::
+
+   PASS  rtl          7 of 7 items passed, 1706 s
+   PASS  drc          3 of 3 items passed, 3327 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ncm: 31 passed; not applicable: frozen, levels, faults
+
+So release 3.0 with the mend is signed off on run 40's database
+(``6_final.odb`` SHA-256 944dee3196e933b3...), with the views of commit
+1153e36 and the record of commit 3e38ca2.

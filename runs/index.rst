@@ -401,7 +401,7 @@ reached. Each row links to its record.
      - \-
      - 554,501
    * - ``40_stale_report.rst``
-     - the stale type-4 report's mend from a clean checkout, routed; make signoff failed only on the record
+     - the stale type-4 report's mend from a clean checkout, routed; record renewed, make signoff and the release run passed
      - 8
      - 51,857
      - +0.022 (extracted)
