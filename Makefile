@@ -36,18 +36,20 @@ synth: | $(FLOW_DIR)
 	@$(STAGE) synth $(FLOW_DIR)/1_synth.v flow/synth.tcl $(RTL_FILES) -- yosys -c flow/synth.tcl
 	@grep -m1 ' cells$$' $(FLOW_DIR)/1_synth.stat | awk '{print "[synth] " $$1 " cells, SCH_TAPS $(SCH_TAPS)"}'
 
-# Run-time SRAM views without their 0.04 ns slew limit, and abstracts with a gate area on each input for antenna repair
+# Run-time SRAM views without their 0.04 ns slew limit, and LEF copies with the antenna areas that the checker needs:
+# a gate area on each input that lacks one (the SRAMs' inputs), and none on the diode's pin, which is diffusion only
 libs: | $(FLOW_DIR)
 	@mkdir -p $(FLOW_DIR)/lib $(FLOW_DIR)/lef
 	@for macro in $(MACROS); do \
 	  sed '/max_transition *: *0\.04/d' $(SRAM_DIR)/lib/$${macro}_TT_1p8V_25C.lib > $(FLOW_DIR)/lib/$$macro.lib; \
-	  sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$$macro.lef > $(FLOW_DIR)/lef/$$macro.lef; \
+	  python3 scripts/lef_antenna.py $(SRAM_DIR)/lef/$$macro.lef $(FLOW_DIR)/lef/$$macro.lef || exit 1; \
 	done
+	@python3 scripts/lef_antenna.py $(SC_KIT_LEF) $(SC_LEF)
 
 # Floorplan stages
 floorplan: synth libs
 	@STAGE_FAIL_ON='$(CONSTRAINT_ERRORS)' $(STAGE) floorplan $(FLOW_DIR)/2_1_floorplan.odb flow/load.tcl flow/floorplan.tcl \
-	  $(FLOW_DIR)/1_synth.v $(FUNC_SDC) -- $(OPENROAD) flow/floorplan.tcl
+	  $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SC_LEF) $(MACROS:%=$(FLOW_DIR)/lef/%.lef) -- $(OPENROAD) flow/floorplan.tcl
 
 scan: floorplan
 	@$(STAGE) scan $(FLOW_DIR)/2_2_scan.odb flow/load.tcl flow/scan.tcl $(FLOW_DIR)/2_1_floorplan.odb \

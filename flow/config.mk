@@ -4,7 +4,7 @@
 DESIGN     = ncm
 RTL_FILES  = $(sort $(wildcard rtl/ncm_*.sv)) rtl/ncm.sv
 SCH_TAPS   = 8
-THREADS    = 4
+THREADS    = 12
 FUNC_SDC   = constraints/func.sdc
 SHIFT_SDC  = constraints/shift.sdc
 
@@ -14,7 +14,9 @@ FLOW_HOME ?= /opt/orfs/flow
 SC_DIR     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF   = $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
-SC_LEF     = $(SC_DIR)/lef/sky130_fd_sc_hd.lef
+SC_KIT_LEF = $(SC_DIR)/lef/sky130_fd_sc_hd.lef
+# The flow reads a run-time copy of the cells' LEF, whose diode pin has no gate area (scripts/lef_antenna.py)
+SC_LEF     = $(abspath $(FLOW_DIR))/lef/sky130_fd_sc_hd.lef
 LIB_SLOW   = $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_TYPICAL = $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST   = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib

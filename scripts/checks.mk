@@ -118,3 +118,57 @@ fifo-latency-damage:
 	@if $(MAKE) -s --no-print-directory fifo-latency FIFO_DAMAGE=1 CHECKS_DIR=$(CHECKS_DIR)/damage; then \
 	  echo "[fifo-latency-damage] FAIL: the check passed with rf_clk 6 ns late"; exit 1; \
 	else echo "[fifo-latency-damage] PASS: the check fails with rf_clk 6 ns late, as it must"; fi
+
+# Antenna views of the masters in the final database: a gate area on every signal input, diffusion alone on the
+# diode's pin (scripts/antenna_model.py)
+ANTENNA_ODB   ?= $(FLOW_DIR)/6_final.odb
+ANTENNA_KIT_LEFS = $(TECH_LEF) $(SC_KIT_LEF) $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
+
+.PHONY: antenna-model antenna-model-damage
+
+antenna-model:
+	@mkdir -p $(CHECKS_DIR)
+	@ODB=$(ANTENNA_ODB) openroad -python -no_init -no_splash -exit scripts/antenna_model.py > $(CHECKS_DIR)/antenna_model.log 2>&1; \
+	status=$$?; grep -E '^\[antenna_model\]|Error' $(CHECKS_DIR)/antenna_model.log; exit $$status
+
+# The kit's own LEFs must fail, on the diode's gate area and on the SRAM inputs without one
+antenna-model-damage:
+	@mkdir -p $(CHECKS_DIR)
+	@if LEFS='$(ANTENNA_KIT_LEFS)' openroad -python -no_init -no_splash -exit scripts/antenna_model.py \
+	    > $(CHECKS_DIR)/antenna_model_damage.log 2>&1; then \
+	  echo "[antenna-model-damage] FAIL: the kit's LEFs passed"; exit 1; fi; \
+	if grep -q 'FAIL: sky130_fd_sc_hd__diode_2/DIODE: antenna cell pin with gate area' $(CHECKS_DIR)/antenna_model_damage.log && \
+	   grep -q 'FAIL: sky130_sram_[^ ]*/din0\[0\]: input with no gate area' $(CHECKS_DIR)/antenna_model_damage.log; then \
+	  grep -E '^\[antenna_model\] /' $(CHECKS_DIR)/antenna_model_damage.log; \
+	  echo "[antenna-model-damage] the kit's LEFs fail on the diode's gate area and the SRAM inputs, as they must"; \
+	else tail -5 $(CHECKS_DIR)/antenna_model_damage.log; echo "[antenna-model-damage] FAIL: not the misses wanted"; exit 1; fi
+
+# Antenna ratios on the final GDS with the SRAMs' own metal and gates (scripts/antenna_gds.drc): every net within
+# the technology LEF's side-area ratio on each metal; a report without its six layers or its total fails
+ANTENNA_GDS     ?= $(FLOW_DIR)/6_final.gds
+ANTENNA_TOP     ?= $(DESIGN)
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-gds antenna-gds-damage
+
+antenna-gds:
+	@test -f $(ANTENNA_GDS) || { echo "[antenna-gds] FAIL: no GDS $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/antenna_gds.txt
+	@klayout -b -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) -rd tlef=$(TECH_LEF) \
+	  -rd report=$(abspath $(CHECKS_DIR))/antenna_gds.txt -rd threads=$(ANTENNA_THREADS) -r scripts/antenna_gds.drc \
+	  > $(CHECKS_DIR)/antenna_gds.log 2>&1 || { tail -5 $(CHECKS_DIR)/antenna_gds.log; echo "[antenna-gds] FAIL: klayout ended with an error"; exit 1; }
+	@python3 scripts/antenna_gds_report.py $(CHECKS_DIR)/antenna_gds.txt
+
+# A layout with one inverter and 1,500 um of met2 on its input must fail
+antenna-gds-damage:
+	@mkdir -p $(CHECKS_DIR)/antenna_damage
+	@klayout -zz -rd cell_gds=$(SC_DIR)/gds/sky130_fd_sc_hd.gds -rd out_file=$(CHECKS_DIR)/antenna_damage/damage.gds \
+	  -r tests/antenna_gds/damage_layout.py
+	@if $(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(CHECKS_DIR)/antenna_damage/damage.gds ANTENNA_TOP=antenna_damage \
+	    CHECKS_DIR=$(CHECKS_DIR)/antenna_damage > $(CHECKS_DIR)/antenna_damage/run.log 2>&1; then \
+	  cat $(CHECKS_DIR)/antenna_damage/run.log; echo "[antenna-gds-damage] FAIL: the damaged layout passed"; exit 1; fi; \
+	if grep -q '^violation met2 .*against 400 ' $(CHECKS_DIR)/antenna_damage/antenna_gds.txt; then \
+	  grep '^violation' $(CHECKS_DIR)/antenna_damage/antenna_gds.txt; \
+	  echo "[antenna-gds-damage] the damaged layout fails on met2, as it must"; \
+	else cat $(CHECKS_DIR)/antenna_damage/run.log; echo "[antenna-gds-damage] FAIL: not the violation wanted"; exit 1; fi

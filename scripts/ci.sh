@@ -23,12 +23,15 @@ step() {
 }
 
 # Run the flow's steps beside the functional ones, since each side leaves cores idle
+# The flow's steps run at four threads beside the functional ones, in place of flow/config.mk's twelve
 flow_steps() {
-  step flow make place
-  step early make signoff-early
-  step floorplan make check-floorplan
-  step trunk-check make trunk-check-damage
-  step pin-compare make pin-compare-damage PIN_LEF=views/1.2/ncm.lef PIN_REFERENCE=views/1.1/ncm.lef
+  step flow make place THREADS=4
+  step early make signoff-early THREADS=4
+  step floorplan make check-floorplan THREADS=4
+  step trunk-check make trunk-check-damage THREADS=4
+  step pin-compare make pin-compare-damage PIN_LEF=views/1.2/ncm.lef PIN_REFERENCE=views/1.1/ncm.lef THREADS=4
+  step antenna-model make antenna-model-damage
+  step antenna-gds make antenna-gds-damage
   echo "$passed $failed ${failures[*]}" > build/ci_flow.result
 }
 mkdir -p build

@@ -23,7 +23,8 @@ part() {
 own_checks() {
   local result=0
   for check in clock-report clock-layers clock-layers-damage hold-share scan-shift xprop pin-compare pin-compare-damage \
-      xprop-gate-damage port-arcs port-arcs-damage fifo-latency fifo-latency-damage; do
+      xprop-gate-damage port-arcs port-arcs-damage fifo-latency fifo-latency-damage antenna-model antenna-model-damage \
+      antenna-gds antenna-gds-damage; do
     $make $check || result=1
   done
   return $result

@@ -16,6 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's technology LEF and the run-time copy of the cells' LEF that the flow reads, whose diode pin carries
+# diffusion only (scripts/lef_antenna.py), so that antennas are judged as the layout was made
+[platform]
+lef = ["$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef", "build/flow/lef/sky130_fd_sc_hd.lef"]
+
 # SRAM macros from the kit, with the run-time LEF copies that carry input antenna areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
