@@ -14,7 +14,7 @@ FLOW_VARS = DESIGN RTL_FILES SCH_TAPS SYNTH_DELAY_PS DONT_USE SYNTH_DONT_USE UTI
             RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH PLACE_DENSITY MIN_ROUTE_LAYER \
             MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER CLOCK_WIRE_R CLOCK_WIRE_C TRUNK_BUFFER TRUNK_SPACING TAP_SPAN TAP_BRANCHES TAP_MIN_BRANCHES TRUNK_LOW_LAYER_MAX TRUNK_LOW_LAYER_GRT \
             CTS_GATE_CELL CTS_GATE_SPLIT CTS_GROUP_RADIUS CTS_FREE_GROUP CTS_BRANCH_SPACING CTS_SKEW_GOAL CTS_TRIM_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_REACH CTS_RF_RADIUS CTS_CLOCK_SLEW CTS_LATEST_GOAL CTS_SKEW_GOAL_ROUTE CTS_SLEW_GOAL CTS_OFFSET_GOAL HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET SETUP_REPAIR_PASSES CTS_SETUP_MARGIN CTS_TRIM_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
-            ROUTE_ADJUSTMENT DIODE_CELL FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HCLK_EARLY ECO_CLOCK_SLEW HCLK_TUNE_CELLS
+            ROUTE_ADJUSTMENT DIODE_CELL ANTENNA_BUFFER FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HCLK_EARLY ECO_CLOCK_SLEW HCLK_TUNE_CELLS
 export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR SRAM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL \
        LIB_FAST LAYER_RC RC_RULES_SLOW RC_RULES_TYPICAL RC_RULES_FAST \
        $(FLOW_VARS)
@@ -23,7 +23,7 @@ export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR S
 CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069|unconnected
 
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
-        cts global_route detail_route eco eco2 clock_reroute final gds image check-floorplan signoff-ci signoff-early ci clean
+        cts global_route detail_route eco eco2 eco3 timing_eco clock_reroute final gds image check-floorplan signoff-ci signoff-early ci clean
 
 all: flow
 flow: gds image handoff
@@ -135,9 +135,24 @@ eco2: eco
 	  -- env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco2.tcl
 	@grep -E '^\[eco\]' $(FLOW_DIR)/5_4_eco.log
 
+# A third round on the second round's extraction, for the paths that the second round's reroute made slower (run 41:
+# -0.16 ns at ss after the second round, whose own repair had read -0.007 ns)
+eco3: eco2
+	@$(STAGE) eco3 $(FLOW_DIR)/5_4_eco3.odb flow/load.tcl flow/eco2.tcl flow/eco.tcl flow/clock_slew.tcl flow/trunk_check.tcl \
+	  flow/npc_pairs.txt $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco.slow.spef $(FLOW_DIR)/5_4_eco.fast.spef $(FUNC_SDC) \
+	  -- env ECO_INPUT=5_4_eco ECO_OUTPUT=5_4_eco3 $(OPENROAD) flow/eco2.tcl
+	@grep -E '^\[eco\]' $(FLOW_DIR)/5_4_eco3.log
+
+# Size the cells of the paths that the third round leaves under zero slack at ss, and reroute their nets
+timing_eco: eco3
+	@$(STAGE) timing_eco $(FLOW_DIR)/5_4_timing.odb flow/load.tcl flow/timing_eco.tcl flow/eco.tcl $(FLOW_DIR)/5_4_eco3.odb \
+	  $(FLOW_DIR)/5_4_eco3.slow.spef $(FLOW_DIR)/5_4_eco3.fast.spef $(FUNC_SDC) \
+	  -- env ECO_INPUT=5_4_eco3 ECO_OUTPUT=5_4_timing $(OPENROAD) flow/timing_eco.tcl
+	@grep -E '^\[timing_eco\]|^worst slack|^tns' $(FLOW_DIR)/5_4_timing.log
+
 # Route again the clock tree nets that the routes left over the clock layer check's allowance on met1 and met2
-clock_reroute: eco2
-	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_4_eco.odb \
+clock_reroute: timing_eco
+	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_4_timing.odb \
 	  -- $(OPENROAD) flow/clock_reroute.tcl
 	@grep -E '^\[clock_reroute\]' $(FLOW_DIR)/5_5_clock.log
 

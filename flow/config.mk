@@ -145,6 +145,8 @@ HOLD_BUFFER_PERCENT = 8
 # Share of each layer, met1 to met4, held back from global routing so that detailed routing converges quickly
 ROUTE_ADJUSTMENT = 0.45 0.35 0.1 0.1
 DIODE_CELL       = sky130_fd_sc_hd__diode_2
+# Buffer beside a gate that diodes leave over the antenna limit (input gate area 0.7425 um2)
+ANTENNA_BUFFER   = sky130_fd_sc_hd__buf_8
 
 # Post-route ECO
 # Margins cover the detours that incremental routing gives the new nets

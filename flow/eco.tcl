@@ -448,6 +448,119 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin 10
   route_touched $flow_dir/${::eco_output}_drc_$round.rpt
 }
+
+# Buffer the gates that diodes leave over the antenna limit, two rounds at most
+# Diodes raise a net's limit only up to the end of the technology LEF's PWL (11,600 at 22.5 um2 of diffusion), and an
+# SRAM input has 0.06 um2 of gate, so a long run into it cannot be mended by diodes. Each gate that check_antennas
+# still names gets an ANTENNA_BUFFER beside it, whose larger input takes the long run and which drives the gate over
+# a short net. Clock nets are left alone and reported.
+proc antenna_gate_pins {report} {
+  set pins [dict create]
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  return [dict keys $pins]
+}
+proc buffer_antenna_gates {report round} {
+  set master [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+  global_route -start_incremental
+  set added {}
+  foreach name [antenna_gate_pins $report] {
+    set slash [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "\[eco\] FAIL: antenna pin $name not found"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      progress "antenna pin $name on [$net getName] left alone (clock net or diode)"
+      continue
+    }
+    set buffer_name antenna_buffer_${::eco_output}_${round}_[llength $added]
+    set buffer [odb::dbInst_create $::block $master $buffer_name]
+    set short [odb::dbNet_create $::block ${buffer_name}_net]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $short
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer_name
+  }
+  if {![llength $added]} {
+    global_route -end_incremental
+    return 0
+  }
+
+  # Legalize the buffers with every other cell locked, and reroute the nets whose pins changed or moved
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_touched $::flow_dir/${::eco_output}_drc_buffer_$round.rpt
+  progress "antenna buffers round $round: [llength $added] buffers ($::env(ANTENNA_BUFFER)), [dict size $touched] nets rerouted"
+  return [llength $added]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  check_antennas -report_file $flow_dir/${::eco_output}_antenna_left_$round.rpt
+  if {[ant::antenna_violation_count] == 0} break
+  progress "antenna buffers round $round: [ant::antenna_violation_count] nets left after the diodes"
+  if {[buffer_antenna_gates $flow_dir/${::eco_output}_antenna_left_$round.rpt $round] == 0} break
+  # Diodes for what the new routes break
+  check_antennas
+  if {[ant::antenna_violation_count] > 0} {
+    repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+    route_touched $flow_dir/${::eco_output}_drc_buffer_diodes_$round.rpt
+  }
+}
 check_antennas -report_file $flow_dir/${::eco_output}_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
   puts "\[eco\] FAIL: [ant::antenna_violation_count] nets still break an antenna rule"
