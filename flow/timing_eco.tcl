@@ -1,9 +1,10 @@
-# Sizing ECO on the routed database: the cells of the paths that the ECO rounds leave under zero setup slack at ss
-# take the next drive strength of their family
+# Sizing ECO on the routed database: on each path that the ECO rounds leave under zero setup slack at ss, the two
+# slowest cells that can grow take the next drive strength of their family
 # Each ECO round repairs setup on its input's extraction, and its reroute of the touched nets then costs slack again
 # (run 41: -1.09, -0.16 and -0.02 ns after the three rounds, on one path through an a222oi_1 that has no larger size).
-# This stage sizes every data cell of each failing path once, legalizes the new sizes with every other cell locked,
-# reroutes their nets, repairs the antennas that the new routes break, and reports the slack on fresh extraction.
+# This stage sizes the two slowest sizable cells of each failing path, legalizes the new sizes with every other cell
+# locked, reroutes their nets, repairs the antennas that the new routes break, and reports the slack on fresh
+# extraction.
 set corners {slow fast}
 source flow/load.tcl
 
@@ -74,7 +75,10 @@ proc next_size {master} {
   return [lindex $best 0]
 }
 
-# Size the data cells of each failing path at ss, each cell once
+# Size the two slowest sizable cells of each failing path at ss, each cell once
+# Sizing every cell of a path loads the shared nets before it: run 41's trial that sized all 13 cells of its one
+# failing path took the slack from -0.02 to -0.28 ns on another path through the same fan-in. A cell's stage delay
+# is its output's arrival less that of the input before it.
 set swaps [dict create]
 set failing 0
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
@@ -82,9 +86,20 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
   incr failing
   puts [format "\[timing_eco\] failing endpoint %s at %.3f ns" [get_full_name [get_property $path_end endpoint]] \
     [get_property $path_end slack]]
+  set stages {}
+  set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      lappend stages [list $pin [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  set chosen 0
+  foreach stage [lsort -real -decreasing -index 1 $stages] {
+    if {$chosen >= 2} break
+    lassign $stage pin delay
     set cell [get_cells -of_objects $pin]
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $swaps [$inst getName]]} continue
@@ -97,9 +112,9 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     }
     if {$clocked && ![string match *__sdf* [[$inst getMaster] getName]] && ![string match *__df* [[$inst getMaster] getName]]} continue
     set bigger [next_size [[$inst getMaster] getName]]
-    if {$bigger ne ""} {
-      dict set swaps [$inst getName] [list [[$inst getMaster] getName] $bigger]
-    }
+    if {$bigger eq ""} continue
+    dict set swaps [$inst getName] [list [[$inst getMaster] getName] $bigger $delay]
+    incr chosen
   }
 }
 progress "$failing failing endpoints, [dict size $swaps] cells to size"
@@ -109,7 +124,7 @@ if {[dict size $swaps]} {
   set pins_before [net_pins]
   global_route -start_incremental
   dict for {name swap} $swaps {
-    puts "\[timing_eco\] $name: [lindex $swap 0] -> [lindex $swap 1]"
+    puts [format "\[timing_eco\] %s: %s -> %s (stage delay %.3f ns)" $name {*}$swap]
     replace_cell [get_cells $name] [lindex [get_lib_cells [lindex $swap 1]] 0]
   }
 

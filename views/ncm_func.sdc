@@ -36,11 +36,11 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 # Port budgets from the mean clock arrival
 set_propagated_clock [all_clocks]
 # core_clk delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 3.454, 1.920 and 1.260 ns after the clock edge at the port at ss, tt and ff.
+# corner. The mean arrival is 3.477, 1.933 and 1.266 ns after the clock edge at the port at ss, tt and ff.
 set core [list -clock core_clk -reference_pin [get_pins {u_sync.correlation_i[9]$_DFFE_PP_/CLK}]]
 # hclk delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 3.517, 1.936 and 1.283 ns after the clock edge at the port at ss, tt and ff.
-set ahb [list -clock hclk -reference_pin [get_pins {ba_arfcn[23]$_SDFFCE_PN0P_/CLK}]]
+# corner. The mean arrival is 3.547, 1.972 and 1.307 ns after the clock edge at the port at ss, tt and ff.
+set ahb [list -clock hclk -reference_pin [get_pins {ba_arfcn[128]$_SDFFCE_PN0P_/CLK}]]
 
 # AHB-Lite, with hresetn released on hclk
 set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]

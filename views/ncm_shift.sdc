@@ -39,11 +39,11 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 # Port budgets from the mean clock arrival
 set_propagated_clock [all_clocks]
 # test_clk delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 3.458, 1.921 and 1.262 ns after the clock edge at the port at ss, tt and ff.
-set test [list -clock test_clk -reference_pin [get_pins {u_sync.correlation_i[9]$_DFFE_PP_/CLK}]]
+# corner. The mean arrival is 3.481, 1.935 and 1.269 ns after the clock edge at the port at ss, tt and ff.
+set test [list -clock test_clk -reference_pin [get_pins {u_sync.pair_i[51]$_DFF_P_/CLK}]]
 # test_clk_rf delays count from its arrival at the register below, the one nearest its mean arrival at every
-# corner. The mean arrival is 1.283, 0.733 and 0.499 ns after the clock edge at the port at ss, tt and ff.
-set test_rf [list -clock test_clk_rf -reference_pin [get_pins {u_rxlev.u_fifo.storage[2][20]$_SDFFCE_PN0P_/CLK}]]
+# corner. The mean arrival is 1.295, 0.738 and 0.503 ns after the clock edge at the port at ss, tt and ff.
+set test_rf [list -clock test_clk_rf -reference_pin [get_pins {u_rxlev.u_fifo.storage[2][17]$_SDFFCE_PN0P_/CLK}]]
 
 # Chain 0 and the RF samples on the rf_clk tree
 set rf_inputs [get_ports {rf_i* rf_q* rf_valid scan_in[0]}]
