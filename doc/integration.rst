@@ -313,7 +313,7 @@ must leave room for both.
 The specification (Power) limits the grade to 34.0 mW on the testbench's
 sustained workload at tt in the functional mode. That figure includes
 24 mW, the 3 mW allowance of each SRAM macro, which does not depend on the
-clock. Release 3.0 draws 31.95 mW on that workload (run 40). For
+clock. Release 3.0 draws 31.945 mW on that workload (run 41). For
 comparison, release 2.0 drew 30.99 mW on the same workload at 75 MHz (run 22), about 7.0 mW of it in the logic, the clock trees and the
 SRAMs' own Liberty share. The workload feeds one sample every 4 rf_clk
 cycles, 24 times the real rate, and the same breakdown estimates release
@@ -374,10 +374,19 @@ estimates: setup at ss and hold at ff on paths to and from the macros, the
 clock arrival at the macro clock pins, the 3 mW per macro and the IR drop
 computed from it.
 
-Release 3.0 with the mend of a stale type-4 report is signed off on run
-40's database: ``make signoff`` in a clean checkout and the release run
-passed at commit 3e38ca2. The README gives the state, and the record of
-release 2.0's sign-off is runs 22 and 23.
+Release 3.0 is laid out as run 41, with the antenna views that the layout
+has (specification, section Antennas). ``signoff run signoff/ncm.toml`` on its database gave ``SIGNOFF PASS
+ncm``; no release run was made for it. The README gives
+the state, and the record of release 2.0's sign-off is runs 22 and 23.
+
+Antennas inside the block are judged with the SRAMs' layouts in place
+(``make antenna-gds``). Four met3 nets stand over the technology LEF's
+limit when that limit is held at 11,600 beyond the PWL's last point
+(up to 14,925, at the output buffer ``output9838``); the README
+lists them. The abstract (``views/ncm.lef``) states no antenna areas on its
+pins, so your own ``check_antennas`` cannot see the gates and drivers
+behind them: give the block's inputs a gate area in your copy of the LEF,
+as the flow does for the SRAMs, and measure the assembled GDS.
 
 The following was not run or checked when these notes were written:
 
