@@ -14,7 +14,7 @@ FLOW_VARS = DESIGN RTL_FILES SCH_TAPS SYNTH_DELAY_PS DONT_USE SYNTH_DONT_USE UTI
             RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH PLACE_DENSITY MIN_ROUTE_LAYER \
             MAX_ROUTE_LAYER MACROS SCAN_STRIP SCAN_OUT_GATE MIN_CLOCK_LAYER CLOCK_WIRE_R CLOCK_WIRE_C TRUNK_BUFFER TRUNK_SPACING TAP_SPAN TAP_BRANCHES TAP_MIN_BRANCHES TRUNK_LOW_LAYER_MAX TRUNK_LOW_LAYER_GRT \
             CTS_GATE_CELL CTS_GATE_SPLIT CTS_GROUP_RADIUS CTS_FREE_GROUP CTS_BRANCH_SPACING CTS_SKEW_GOAL CTS_TRIM_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_REACH CTS_RF_RADIUS CTS_CLOCK_SLEW CTS_LATEST_GOAL CTS_SKEW_GOAL_ROUTE CTS_SLEW_GOAL CTS_OFFSET_GOAL HCLK_DELAY_CELL HCLK_FINE_CELL HCLK_COARSE_OFFSET HCLK_OFFSET SETUP_REPAIR_PASSES CTS_SETUP_MARGIN CTS_TRIM_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
-            ROUTE_ADJUSTMENT DIODE_CELL ANTENNA_BUFFER FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HCLK_EARLY ECO_CLOCK_SLEW HCLK_TUNE_CELLS
+            ROUTE_ADJUSTMENT DIODE_CELL ANTENNA_BUFFER ANTENNA_DIODE_END FILL_CELLS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HCLK_EARLY ECO_CLOCK_SLEW HCLK_TUNE_CELLS
 export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR SRAM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL \
        LIB_FAST LAYER_RC RC_RULES_SLOW RC_RULES_TYPICAL RC_RULES_FAST \
        $(FLOW_VARS)
@@ -23,7 +23,7 @@ export FLOW_VARS FLOW_DIR THREADS FUNC_SDC SHIFT_SDC PDK_ROOT FLOW_HOME SC_DIR S
 CONSTRAINT_ERRORS = not found|unconstrained endpoint|combinational loop|PSM-0069|unconnected
 
 .PHONY: models all flow synth libs floorplan scan shift_check macros pins taps pdn global_place scan_stitch repair place timing \
-        cts global_route detail_route eco eco2 eco3 timing_eco clock_reroute final gds image check-floorplan signoff-ci signoff-early ci clean
+        cts global_route detail_route eco eco2 eco3 timing_eco antenna_eco clock_reroute final gds image check-floorplan signoff-ci signoff-early ci clean
 
 all: flow
 flow: gds image handoff
@@ -150,9 +150,15 @@ timing_eco: eco3
 	  -- env ECO_INPUT=5_4_eco3 ECO_OUTPUT=5_4_timing $(OPENROAD) flow/timing_eco.tcl
 	@grep -E '^\[timing_eco\]|^worst slack|^tns' $(FLOW_DIR)/5_4_timing.log
 
+# Buffer each gate of a net whose diodes have passed the end of the technology LEF's PWL, and reroute
+antenna_eco: timing_eco
+	@$(STAGE) antenna_eco $(FLOW_DIR)/5_4_antenna.odb flow/load.tcl flow/antenna_eco.tcl flow/eco.tcl $(FLOW_DIR)/5_4_timing.odb \
+	  $(FUNC_SDC) -- env ECO_INPUT=5_4_timing ECO_OUTPUT=5_4_antenna $(OPENROAD) flow/antenna_eco.tcl
+	@grep -E '^\[antenna_eco\]|^worst slack|^tns' $(FLOW_DIR)/5_4_antenna.log
+
 # Route again the clock tree nets that the routes left over the clock layer check's allowance on met1 and met2
-clock_reroute: timing_eco
-	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_4_timing.odb \
+clock_reroute: antenna_eco
+	@$(STAGE) clock_reroute $(FLOW_DIR)/5_5_clock.odb flow/load.tcl flow/clock_reroute.tcl flow/trunk_check.tcl $(FLOW_DIR)/5_4_antenna.odb \
 	  -- $(OPENROAD) flow/clock_reroute.tcl
 	@grep -E '^\[clock_reroute\]' $(FLOW_DIR)/5_5_clock.log
 

@@ -380,10 +380,8 @@ ncm``; no release run was made for it. The README gives
 the state, and the record of release 2.0's sign-off is runs 22 and 23.
 
 Antennas inside the block are judged with the SRAMs' layouts in place
-(``make antenna-gds``). Four met3 nets stand over the technology LEF's
-limit when that limit is held at 11,600 beyond the PWL's last point
-(up to 14,925, at the output buffer ``output9838``); the README
-lists them. The abstract (``views/ncm.lef``) states no antenna areas on its
+(``make antenna-gds``), and no net stands over the technology LEF's limit
+there. The abstract (``views/ncm.lef``) states no antenna areas on its
 pins, so your own ``check_antennas`` cannot see the gates and drivers
 behind them: give the block's inputs a gate area in your copy of the LEF,
 as the flow does for the SRAMs, and measure the assembled GDS.

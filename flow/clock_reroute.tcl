@@ -4,7 +4,7 @@
 # allowance of the clock layer check (20 um of met1 and met2 per instance pin, at least 40 um), routes it again with
 # the runs of its guides moved up by two layers (met1 to met3, met2 to met4), and stops when a net is still over.
 source flow/load.tcl
-open_stage 5_4_timing
+open_stage 5_4_antenna
 source $::env(LAYER_RC)
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTE_LAYER)
 foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {

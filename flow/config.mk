@@ -147,6 +147,8 @@ ROUTE_ADJUSTMENT = 0.45 0.35 0.1 0.1
 DIODE_CELL       = sky130_fd_sc_hd__diode_2
 # Buffer beside a gate that diodes leave over the antenna limit (input gate area 0.7425 um2)
 ANTENNA_BUFFER   = sky130_fd_sc_hd__buf_8
+# Diodes on one net past which the technology LEF's PWL ends (52 of 0.4347 um2 give 22.6 um2 against its last 22.5)
+ANTENNA_DIODE_END = 52
 
 # Post-route ECO
 # Margins cover the detours that incremental routing gives the new nets
