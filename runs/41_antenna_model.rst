@@ -82,7 +82,12 @@ The change
   gets a ``sky130_fd_sc_hd__buf_8`` (``ANTENNA_BUFFER``, input gate
   0.7425 um2) beside it, at most two rounds. Diodes cannot mend a long run
   into an SRAM input (0.06 um2 of gate): the PWL ends at 11,600.
-- A third ECO round (``make eco3``) follows the second (see below).
+- A third ECO round (``make eco3``), a sizing stage (``make
+  timing_eco``) and an antenna stage (``make antenna_eco``) follow the
+  second round (see below). The antenna stage gives each gate of a net
+  with 52 diodes or more (``ANTENNA_DIODE_END``) a buf_8 beside it:
+  ``check_antennas`` extends the PWL beyond its last point, so repair
+  keeps adding diodes that no longer raise the limit.
 - The flow runs at twelve threads (``flow/config.mk``), CI's flow steps at
   four.
 
@@ -133,9 +138,19 @@ commit 6399f3e ``make flow`` finds every stage up to date.
   (0.769 ns), rerouted 4 nets, found no antenna net, and ended at
   +0.11 ns setup and +0.12 ns hold on its own extraction.
 - Clock reroute: no clock tree, trunk or pin net over its allowance.
-  Final database: 50% utilization, 5,057 diodes, ``6_final.odb`` SHA-256
-  bea758c30a1011f7182b34fa9fa0da3fb64cf648b24d81d7c43e317469b70448.
-  ``runs/41_layout.png`` is its ``make image``.
+  That database, 50% utilization and 5,057 diodes, is ``6_final.odb``
+  with SHA-256
+  bea758c30a1011f7182b34fa9fa0da3fb64cf648b24d81d7c43e317469b70448 (the
+  first final database); ``runs/41_layout.png`` is its ``make image``.
+- Antenna stage (``make antenna_eco``, added after the GDS measurement
+  below, 436 s): 28 nets with 52 diodes or more (21 SRAM address or
+  select inputs, five output buffers, the D pin of
+  ``u_rxlev.u_power.mantissa_db[0]`` and one scan-enable net with 19
+  gates); 46 buf_8 buffers beside their gates, 74 nets rerouted with 0
+  markers, no antenna net after; +0.11 ns setup and +0.12 ns hold on its
+  own extraction. The second final database is ``6_final.odb`` with
+  SHA-256
+  014ee1ae30b03bb41720a227b068cfd63abf12f74857565b3f9f9c5ec2f17dbe.
 
 The flow's first pass had read the Makefile before ``ANTENNA_BUFFER`` was
 exported, so its ECO stage ran without that setting (its buffer step was
@@ -150,8 +165,8 @@ the nor2 that had become nor2_8 then drove 0.044 pF in 1.244 ns on the
 path from ``u_sched.state[3]`` to ``meas_gain[4]``). The stage now sizes
 the two slowest sizable cells of each failing path.
 
-Antennas on the final layout
-----------------------------
+Antennas on the first final layout
+----------------------------------
 
 - ``make antenna-model``: 224 masters, 852 inputs with a gate area, the
   diode's pin with diffusion only, 0 misses, 5,057 diodes placed.
@@ -203,10 +218,17 @@ Antennas on the final layout
   it is; that buffer is not in this layout, since the ECO rounds buffer
   only the gates that ``check_antennas`` names.
 
-Sign-off
---------
+  The antenna stage above was added for these nets. ``make antenna-gds``
+  on the second final database (11 min 6 s): 0 nets over the limit on
+  li1, met1, met2, met3, met4 and met5. There ``output9838/A``,
+  ``output9829/A``, ``output9830/A`` and ``output9840/A`` hang on the
+  short net of a buf_8, with no diode; the other named pins are on the
+  nets above, which ``check_antennas`` passes.
 
-``signoff run signoff/ncm.toml --record -j 10`` on this database, in the
+Sign-off of the first final database
+------------------------------------
+
+``signoff run signoff/ncm.toml --record -j 10`` on the first final database, in the
 main checkout at commit 6399f3e, ended after 45 min 47 s with::
 
    PASS  antenna      1 of 1 items passed, 349 s
