@@ -313,7 +313,7 @@ must leave room for both.
 The specification (Power) limits the grade to 34.0 mW on the testbench's
 sustained workload at tt in the functional mode. That figure includes
 24 mW, the 3 mW allowance of each SRAM macro, which does not depend on the
-clock. Release 3.0 draws 31.945 mW on that workload (run 41). For
+clock. Release 3.0 draws 31.947 mW on that workload (run 41). For
 comparison, release 2.0 drew 30.99 mW on the same workload at 75 MHz (run 22), about 7.0 mW of it in the logic, the clock trees and the
 SRAMs' own Liberty share. The workload feeds one sample every 4 rf_clk
 cycles, 24 times the real rate, and the same breakdown estimates release

@@ -141,7 +141,7 @@ commit 6399f3e ``make flow`` finds every stage up to date.
   That database, 50% utilization and 5,057 diodes, is ``6_final.odb``
   with SHA-256
   bea758c30a1011f7182b34fa9fa0da3fb64cf648b24d81d7c43e317469b70448 (the
-  first final database); ``runs/41_layout.png`` is its ``make image``.
+  first final database).
 - Antenna stage (``make antenna_eco``, added after the GDS measurement
   below, 436 s): 28 nets with 52 diodes or more (21 SRAM address or
   select inputs, five output buffers, the D pin of
@@ -150,7 +150,9 @@ commit 6399f3e ``make flow`` finds every stage up to date.
   markers, no antenna net after; +0.11 ns setup and +0.12 ns hold on its
   own extraction. The second final database is ``6_final.odb`` with
   SHA-256
-  014ee1ae30b03bb41720a227b068cfd63abf12f74857565b3f9f9c5ec2f17dbe.
+  014ee1ae30b03bb41720a227b068cfd63abf12f74857565b3f9f9c5ec2f17dbe, and
+  ``runs/41_layout.png`` is its ``make image``. At commit 39061d0
+  ``make flow`` finds every stage up to date.
 
 The flow's first pass had read the Makefile before ``ANTENNA_BUFFER`` was
 exported, so its ECO stage ran without that setting (its buffer step was
@@ -263,3 +265,37 @@ were made for this database.
 Synthesis on this machine gave 51,865 cells by the flow's count, where
 run 40's record gives 51,857; signoff counts 51,857 synthesized cells in
 both runs. The difference was not looked into.
+
+Sign-off of the second final database
+-------------------------------------
+
+``signoff run signoff/ncm.toml --record -j 10`` on the second final
+database, in the main checkout at commit 8aed69b, ended after 45 min 50 s
+with::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        42 of 42 items passed, 486 s
+   PASS  routing      7 of 7 items passed, 641 s
+   PASS  lvs          12 of 12 items passed, 1594 s
+   PASS  drc          3 of 3 items passed, 2738 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ncm: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.109 ns at ss (``u_rxlev.u_power.power[1]`` to
+``u_rxlev.u_power.mantissa_db[0]``, the flop whose D pin the antenna stage
+buffered), hold +0.115 ns at ff, 31.947 mW, core_clk skew 0.567 ns,
+clock-pin slew 120.7 ps, IR drop 0.24%, 559,199 um2 of cells, 0 DRC and
+router markers, LVS clean. ``runs/signoff.csv`` holds these figures.
+
+A first start of this run stopped at once with ``SIGNOFF ERROR``: the row
+``ncm:antenna-gds`` that the first database's record had put in
+``signoff/pending`` named no check of signoff's. The row went with the
+fault it listed (commit 39061d0).
+
+Beside it, one at a time at two threads, every own check of ``make
+signoff`` on the database passed: clock-report (core_clk 3.776 ns latest,
+skew 0.566 ns at ss; offsets -0.020, +0.004 and +0.015 ns), clock-layers,
+hold-share (196 buffers, 0.36%), scan-shift, xprop, pin-compare, port-arcs,
+fifo-latency (-1.247, -0.768 and -0.491 ns), antenna-model (5,057 diodes),
+antenna-gds (above) and each damage run. The functional runs were not
+repeated, as for the first database.

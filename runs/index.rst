@@ -411,12 +411,12 @@ reached. Each row links to its record.
      - 0
      - 552,686
    * - ``41_antenna_model.rst``
-     - antenna views as the layout has them, from synthesis, routed with three ECO rounds and a sizing stage; record renewed, SIGNOFF PASS; the GDS antenna check finds 4 nets
+     - antenna views as the layout has them, from synthesis, routed with three ECO rounds, a sizing stage and an antenna stage; record renewed, SIGNOFF PASS, no net over the antenna limit on the GDS
      - 8
      - 51,857
-     - +0.110 (extracted)
+     - +0.109 (extracted)
      - 0.0
      - +0.115 (ff)
      - 0
      - 0
-     - 558,508
+     - 559,199
