@@ -262,9 +262,10 @@ again here: the RTL is that of run 40, and they passed in CI at commit
 ECO stages). No ``make signoff`` in a clean checkout and no release run
 were made for this database.
 
-Synthesis on this machine gave 51,865 cells by the flow's count, where
-run 40's record gives 51,857; signoff counts 51,857 synthesized cells in
-both runs. The difference was not looked into.
+The flow's synthesis report gives 51,865 cells, where signoff counts
+51,857 synthesized cells, as it did for run 40; run 40's record gives no
+count from the flow's report. The difference between the two counts was
+not looked into.
 
 Sign-off of the second final database
 -------------------------------------
