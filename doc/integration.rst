@@ -375,8 +375,9 @@ clock arrival at the macro clock pins, the 3 mW per macro and the IR drop
 computed from it.
 
 Release 3.0 is laid out as run 41, with the antenna views that the layout
-has (specification, section Antennas). ``signoff run signoff/ncm.toml`` on its database gave ``SIGNOFF PASS
-ncm``; no release run was made for it. The README gives
+has (specification, section Antennas). ``make signoff`` from a clean
+checkout rebuilt its database and gave ``SIGNOFF PASS ncm`` with every own
+check passed; no release run was made for it. The README gives
 the state, and the record of release 2.0's sign-off is runs 22 and 23.
 
 Antennas inside the block are judged with the SRAMs' layouts in place

@@ -300,3 +300,54 @@ hold-share (196 buffers, 0.36%), scan-shift, xprop, pin-compare, port-arcs,
 fifo-latency (-1.247, -0.768 and -0.491 ns), antenna-model (5,057 diodes),
 antenna-gds (above) and each damage run. The functional runs were not
 repeated, as for the first database.
+
+make signoff from a clean checkout
+----------------------------------
+
+A fresh clone of commit fd553a6 (run 41's flow, this record as it stood
+then), with an empty build folder and an empty HOME, ran ``make signoff``
+under ``env -i`` from 03:30 to 07:19 (3 h 49 min). Its flow step built
+every stage from synthesis at the pinned 12 threads in 10,289 s, with no
+stage up to date beforehand.
+
+Each stage database that the flow step wrote, from ``1_synth.v`` to
+``6_final.odb``, is byte for byte that of run 41 (``cmp`` on each file
+whose stage stamp was written). ``6_final.odb`` has SHA-256
+014ee1ae30b03bb41720a227b068cfd63abf12f74857565b3f9f9c5ec2f17dbe, the
+database signed off above. Six stage stamps differ from run 41's: those
+of the three ECO rounds and the sizing stage, which hash parasitics files
+among their inputs, the GDS stage's, whose KLayout technology file names
+the build folder, and the picture's, which hashes the GDS. The parasitics files differ only in
+their ``*DATE`` line, and the GDS only in the dates of its BGNLIB record
+and its 691 BGNSTR records: ``gds_records.py`` in ``runs/41_antenna_model``
+read 12,600,465 records in each file and found no other record that
+differs. Given a database in place of the second GDS, it reads 1 record
+there, reports the differing one and exits with 1. The six views that ``views/`` holds (LEF,
+three Liberty corners, two SDC modes) are the built ones byte for byte, and
+the layout picture is the same file.
+
+Its signoff run (``-j 10``) ended after 2,620 s with::
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 334 s
+   PASS  slack        42 of 42 items passed, 563 s
+   PASS  lvs          12 of 12 items passed, 1672 s
+   PASS  drc          3 of 3 items passed, 2609 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ncm: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check has no reference in a clone of the repository alone (as for
+run 40); the record check compared its figures with ``runs/signoff.csv``
+and every one passed: setup +0.109 ns, hold +0.115 ns, 31.947 mW, 559,199
+um2 of cells, 413 excepted endpoints, 51,857 synthesized cells. Every own
+check of ``make signoff`` passed beside it: clock-report (core_clk 3.776 ns
+latest, skew 0.566 ns at ss; offsets -0.020, +0.004 and +0.015 ns),
+clock-layers, hold-share (196 buffers, 0.36%), scan-shift, xprop,
+pin-compare, port-arcs, fifo-latency (-1.247, -0.768 and -0.491 ns),
+antenna-model (5,057 diodes), antenna-gds (0 nets over the limit on li1
+to met5) and each damage run; and after them the mutant proof, the FIFO
+reset test (400 cases), the gate tests and their broken-RTL run, ``make
+equiv``, ``make equiv-damage`` and ``make bench-75mhz`` (12 runs at 13.333
+ns). ``make signoff`` ended with exit 0.
+
+No release run (``signoff run --release``) was made for this database.

@@ -411,7 +411,7 @@ reached. Each row links to its record.
      - 0
      - 552,686
    * - ``41_antenna_model.rst``
-     - antenna views as the layout has them, from synthesis, routed with three ECO rounds, a sizing stage and an antenna stage; record renewed, SIGNOFF PASS, no net over the antenna limit on the GDS
+     - antenna views as the layout has them, from synthesis, routed with three ECO rounds, a sizing stage and an antenna stage; record renewed, SIGNOFF PASS, no net over the antenna limit on the GDS; make signoff from a clean checkout of fd553a6 rebuilt the same database (SHA-256 014ee1ae...) and passed
      - 8
      - 51,857
      - +0.109 (extracted)
